@@ -74,3 +74,9 @@ min = 1000
 [[goal]]
 figure = "bench_decision_latency_max"
 max = 8
+
+# Outline at RTL freeze: 46% starting utilization at 1.6:1, long side west, from the frozen netlist
+# (core 115.02 x 184.14 um, die 119.34 x 188.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22491
