@@ -33,24 +33,32 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core, counting the taps that a core of that size gets
+# Find the rows and sites of the frozen core
 foreach lib [$db getLibs] { if {[$lib findSite $site] ne "NULL"} { set row_site [$lib findSite $site] } }
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
-set tap [$db findMaster TAPCELL_ASAP7_75t_R]
-set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set taps 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_area [expr {$macro_area + ($cell_area + $taps * $tap_area) / $core_utilization}]
-    set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
-    set core_height [expr {$core_width * $core_aspect_ratio}]
-    set taps [expr {round($core_height / $row_height) * (2 + int(ceil($core_width / (2.0 * $tap_distance))))}]
-}
-
-# Snap the core to whole rows and sites
 set sites [expr {round($core_width / $site_width)}]
 set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 0.001 || abs($rows * $row_height - $core_height) > 0.001} {
+    error "floorplan: the core of $core_width x $core_height um is not a whole number of sites and rows"
+}
+
+# Stop on a netlist that no longer fits the frozen core at the starting utilization, taps counted
+set tap [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+set taps [expr {$rows * (2 + int(ceil($core_width / (2.0 * $tap_distance))))}]
+set utilization [expr {($cell_area + $taps * $tap_area) / ($core_width * $core_height - $macro_area)}]
+if {$utilization > $core_utilization} {
+    error [format "floorplan: %.1f um2 of cells (flip-flops at scan area) and %d taps need %.1f%% of the frozen core, over %.0f%%" \
+        $cell_area $taps [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
+
+# Place the frozen core inside the frozen die
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+if {abs([ord::dbu_to_microns [[$block getDieArea] dx]] - $die_width) > 0.001 ||
+    abs([ord::dbu_to_microns [[$block getDieArea] dy]] - $die_height) > 0.001} {
+    error "floorplan: the die is not the frozen $die_width x $die_height um"
+}
 source $platform/openRoad/make_tracks.tcl
 
 # Report the outline
@@ -62,6 +70,7 @@ puts $report [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [exp
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "cell_area_scan_um2 %.1f" $cell_area]
 puts $report [format "tap_estimate %d" $taps]
+puts $report [format "utilization_pct %.2f" [expr {100 * $utilization}]]
 puts $report "flops $flops"
 close $report
 puts [read [open $reports/floorplan.txt]]

@@ -1,9 +1,13 @@
 # Flow settings
 
-# Floorplan
+# Floorplan. The outline froze with the RTL, at 46% starting utilization and 1.6:1 with the long side west, and is
+# now a limit of the specification. A netlist that no longer fits inside it at that utilization stops the floorplan.
 set core_utilization 0.46
-set core_aspect_ratio 1.6
 set core_margin 2.16
+set core_width 115.02
+set core_height 184.14
+set die_width 119.34
+set die_height 188.46
 set site asap7sc7p5t
 
 # Macros

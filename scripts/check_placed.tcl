@@ -49,15 +49,18 @@ set die [$block getDieArea]
 
 # Check utilization and outline at the floorplan, with scan flip-flops and taps in place
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-    set core_width [microns [$core dx]]
-    set core_height [microns [$core dy]]
-    set free [expr {$core_width * $core_height - [macro_area $block]}]
+    set width [microns [$core dx]]
+    set height [microns [$core dy]]
+    set free [expr {$width * $height - [macro_area $block]}]
     set utilization [expr {[cell_area $block] / $free}]
-    report floorplan_utilization [expr {abs($utilization - $core_utilization) <= 0.01}] \
-        [format "%.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-    set ratio [expr {$core_height / $core_width}]
-    report outline [expr {abs($ratio - $core_aspect_ratio) <= 0.02}] \
-        [format "core %.2f x %.2f um, height over width %.3f (target %.2f, long side west)" $core_width $core_height $ratio $core_aspect_ratio]
+    # Allow half a point over the starting utilization for the end caps that tapcell adds along the banks, which the
+    # floorplan's tap estimate leaves out
+    report floorplan_utilization [expr {$utilization <= $core_utilization + 0.005}] \
+        [format "%.2f%% of the frozen core (at most %.1f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization + 0.5}]]
+    set frozen [expr {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001
+        && abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001}]
+    report outline $frozen [format "core %.2f x %.2f um, die %.2f x %.2f um (frozen core %.2f x %.2f, die %.2f x %.2f)" \
+        $width $height [microns [$die dx]] [microns [$die dy]] $core_width $core_height $die_width $die_height]
     set passed [llength [lsearch -all $results 1]]
     set failed [llength [lsearch -all $results 0]]
     puts "$passed passed, $failed failed"
