@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. A second reading of
-the plan found four more cases (S1 to S4). Every finding below changed the
+Before design work, reviewers who had no part in the plan, given only the
+requirements and the plan, worked concrete cases through it and reported the
+faults that they could show (R1 to R11). A second reading of the plan in the
+same way found four more cases (S1 to S4). Every finding below changed the
 plan or this specification, and each names the test run or flow run that
 covers it. Test runs are the ``+test=`` runs of the top-level testbench.
 
