@@ -17,6 +17,36 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $strap_m7_pitch -offset 0.300
+
+# Put a further M6 and M7 strap pair between each pair over the descriptor banks, which draw the most current, so that
+# it reaches the M7 pins through four times the crossings there
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left Inf
+set right -Inf
+set bottom Inf
+set top -Inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin] / double($dbu))}]
+    set right [expr {max($right, [$box xMax] / double($dbu))}]
+    set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+    set top [expr {max($top, [$box yMax] / double($dbu))}]
+}
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set m7_first [expr {floor(($left - $core_left - 0.300) / $strap_m7_pitch)}]
+set m7_count [expr {int(ceil(($right - $core_left - 0.300) / $strap_m7_pitch) - $m7_first)}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $strap_m7_pitch \
+    -offset [expr {0.300 + ($m7_first + 0.5) * $strap_m7_pitch}] -number_of_straps $m7_count
+set m6_first [expr {floor(($bottom - $core_bottom - 0.513) / $strap_m6_pitch)}]
+set m6_count [expr {int(ceil(($top - $core_bottom - 0.513) / $strap_m6_pitch) - $m6_first)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_m6_pitch \
+    -offset [expr {0.513 + ($m6_first + 0.5) * $strap_m6_pitch}] -number_of_straps $m6_count
+puts [format "power grid: %d extra M7 pairs over x %.1f to %.1f um, %d extra M6 pairs over y %.1f to %.1f um" \
+    $m7_count $left $right $m6_count $bottom $top]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
