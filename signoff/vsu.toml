@@ -1,6 +1,6 @@
 # Huntite-VSU sign-off configuration
 
-include = "signoff/vsu.limits.toml"
+include = ["signoff/vsu.limits.toml", "signoff/vsu_common.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,45 +9,74 @@ synth = "build/flow/synth/vsu.v"
 def = "build/flow/final/vsu.def"
 gds = "build/flow/final/vsu.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[[fault]]
+name = "swapped_west_pins"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=swap_west_pins DB=build/flow/detail_place.odb"
+command = "make check-placed"
+says = "lk1_valid is not south of the pin before it"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[[fault]]
+name = "cell_in_halo"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=move_into_halo DB=build/flow/detail_place.odb"
+command = "make check-placed"
+says = "FAIL halos: 1 cells or rows within 2.0 um of a macro"
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+[[fault]]
+name = "broken_chain_placed"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=break_scan_chain DB=build/flow/detail_place.odb"
+command = "make check-placed"
+says = "FAIL scan_chains"
 
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+[[fault]]
+name = "broken_chain_shift"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=break_scan_chain DB=build/flow/detail_place.odb"
+command = "make scan-shift"
+says = "scan shift: 1 of 17 chains failed"
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
+[[fault]]
+name = "turned_state_bank"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=rotate_state_bank DB=build/flow/final/vsu.odb"
+command = "make check-routed"
+says = "u_state_buffer.u_bank0.u_ram is R0, not one of R180 MY"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue_status.level_gray_q"]
-reason = "Gray-coded write-queue level, one bit changes per fm_clk cycle"
+[[fault]]
+name = "slow_clock_branch"
+build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=slow_clock_branch DB=build/flow/final/vsu.odb"
+command = "make check-clock"
+says = "FAIL skew"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fm_rst_n"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer"
+[[fault]]
+name = "unmatched_query"
+patch = "tests/faults/misspelled_sync_pins.patch"
+command = "make check-flow"
+says = "FAIL unmatched/shift: 1 queries match nothing"
 
-[[allow]]
-what = "constant_output"
-names = ["wb_data[45]", "wb_data[46]", "wb_data[47]", "wb_data[48]", "wb_data[49]", "wb_data[50]", "wb_data[51]", "wb_data[52]", "wb_data[53]", "wb_data[54]", "wb_data[55]", "wb_data[56]", "wb_data[57]", "wb_data[58]", "wb_data[59]", "wb_data[60]", "wb_data[61]", "wb_data[62]", "wb_data[63]"]
-reason = "bits 63:45 of a writeback descriptor are zero by the interface"
+[[fault]]
+name = "unconstrained_outputs"
+patch = "tests/faults/unconstrained_outputs.patch"
+command = "make check-flow"
+says = "FAIL endpoints/shift: 80 unconstrained endpoints"
 
-[[allow]]
-what = "unread_input"
-names = ["lk0_data[204]", "lk1_data[204]"]
-reason = "the write bit of a lookup does not enter the replacement policy"
+[[fault]]
+name = "unknown_scan_enable"
+patch = "tests/faults/unknown_scan_enable.patch"
+command = "make xprop"
+says = "xprop: unknown gated clock"
+
+[[fault]]
+name = "unreset_closed_count"
+patch = "tests/faults/unreset_closed_count.patch"
+command = "make xprop"
+says = "unknown control output"
+
+[[fault]]
+name = "abstract_missing_port"
+build = "make handoff && python3 tests/faults/drop_port.py build/flow/handoff/vsu.lef wb_ready"
+command = "make handoff"
+says = "FAIL ports: 693 signal pins for 694 ports, 1 missing (wb_ready)"
+
+[[fault]]
+name = "model_missing_port"
+build = "make handoff && python3 tests/faults/drop_port.py build/flow/handoff/vsu_SS.lib wb_ready"
+command = "make handoff"
+says = "FAIL vsu_SS/ports: 693 pins for 694 ports, 1 missing (wb_ready)"
