@@ -27,6 +27,7 @@ module vsu_xprop_tb;
   int unsigned checked = 0;
   int unsigned accepted = 0;
   int unsigned errors = 0;
+  bit released = 1'b0;
 
   always #0.5555 core_clk = ~core_clk;
   always #0.625 fm_clk = ~fm_clk;
@@ -130,6 +131,7 @@ module vsu_xprop_tb;
     wq_level = 7'd40;
     #0.2 fm_rst_n = 1'b1;
     #0.3 core_rst_n = 1'b1;
+    released = 1'b1;
     $display("xprop: resets released");
 
     // Wait out the state clear with valid low
@@ -179,3 +181,22 @@ module vsu_xprop_tb;
   end
 
 endmodule
+
+// Check each clock gate while its clock is high. A register model takes an edge to unknown as a rising edge, so an
+// unknown gated clock never shows at the control outputs and is flagged here.
+module vsu_xprop_gate_check (
+  input logic clk,
+  input logic gclk
+);
+
+  always @(posedge clk) begin
+    #0.05;
+    if (vsu_xprop_tb.released && $isunknown(gclk)) begin
+      $error("xprop: unknown gated clock in %m at %0.3f ns", $realtime);
+      vsu_xprop_tb.errors++;
+    end
+  end
+
+endmodule
+
+bind vsu_clock_gate vsu_xprop_gate_check u_xprop_check (.clk(clk), .gclk(gclk));
