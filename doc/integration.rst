@@ -78,12 +78,12 @@ Power
 -----
 
 VDD and VSS reach the block as its M7 straps, a VDD and a VSS strap every
-10.8 um across the width, which are also its supply pins. Connect your grid
-to them from M8. On the workload the block draws about 82 mW at TT, 67 mW of
-it in the twelve SRAMs at 3 mW each, and its own static drop is about 1.3% of
-the supply, most of it at the descriptor banks. The limit of 2% covers the
-block and the top together, so your grid must keep its drop to the block's
-pins within the remaining 0.7%.
+10.8 um across the width and every 5.4 um over the descriptor banks, which
+are also its supply pins. Connect your grid to them from M8. On the workload
+the block draws about 82 mW at TT, 67 mW of it in the twelve SRAMs at 3 mW
+each, and its own static drop is about 0.75% of the supply, worst at state
+bank 0. The limit of 2% covers the block and the top together, so your grid
+must keep its drop to the block's pins within the remaining 1.25%.
 
 Test
 ----

@@ -24,10 +24,10 @@ set pin_length 0.384
 set tap_distance 25
 set rail_pitch 0.54
 
-# Strap pitches, which set the static drop (at most 2% of the supply on each rail). With these and the pins on M7, the
-# drop analysis of detailed placement reads up to 1.7% and sign-off about 1.3%, most of it at the descriptor banks. At
-# detailed placement, M7 at 21.6 um read 1.9%, and M7 at 5.4 um read 1.5% but left global routing one track over. With
-# the pins on M6, M5 at 8.1 um read 1.4% and M6 at 21.6 um 2.9%.
+# Strap pitches, which set the static drop (at most 2% of the supply on each rail). With these, the pins on M7 and
+# half these M6 and M7 pitches over the descriptor banks, the drop analysis of detailed placement reads up to 1.6% and
+# sign-off 0.75%. At detailed placement, M7 at 21.6 um read 1.9%, and M7 at 5.4 um everywhere read 1.5% but left
+# global routing one track over. With the pins on M6, M5 at 8.1 um read 1.4% and M6 at 21.6 um 2.9%.
 set strap_m5_pitch 5.4
 set strap_m6_pitch 10.8
 set strap_m7_pitch 10.8
