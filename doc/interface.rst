@@ -478,8 +478,9 @@ Slots that are free before the edge are the free slots of the edge.
 Closes
 ~~~~~~
 
-* A batch that receives an append at this edge closes when its count reaches
-  ``T``. A batch opened at this edge does not close by its count at this edge.
+* A batch that receives an append at this edge closes when its count after
+  the appends of this edge is at least ``T``. A batch opened at this edge does
+  not close by its count at this edge.
 * One further close per edge, chosen from the table as it stood before the
   edge: the oldest open batch that has a count of at least ``T``, or an age of
   at least ``A``, or, when fewer than three descriptor banks each have 18 free
@@ -577,3 +578,93 @@ Write-queue level
 Gray bit passes a two-flop synchronizer, and the level in use changes only
 when two successive synchronized codes agree. The level is therefore a few
 cycles behind ``wq_level``, and affects only the cost of dirty ways.
+
+Revisions
+---------
+
+Everything above describes revision ``base``. Revision ``eco1`` adds the
+watermark rule, and revision ``eco2`` adds per-class drain thresholds to
+``eco1``. No port, word layout, latency or reset changes in either revision,
+and the ``id`` register reads the same in all three. Software can tell
+``eco2`` from the others by reading ``threshold_cxl`` (1 to 32), since the
+reserved address reads 0. Nothing at the ports tells ``eco1`` from ``base``
+except its decisions.
+
+Watermark rule (eco1)
+~~~~~~~~~~~~~~~~~~~~~
+
+A lookup is *above the watermark* when the write-queue level in use is
+greater than ``wq_high``. The level in use (the value that ``status`` returns
+at that edge) and ``wq_high`` are taken at edge 1, like the other
+configuration fields, and the test is false while enable bit 3 is clear. A
+level equal to ``wq_high`` is not above it, and with ``wq_high`` at 127 no
+lookup is ever above it, so ``eco1`` then decides exactly as ``base``. After
+``fm_rst_n`` the level in use falls toward 0 as described under the
+write-queue level, and the rule turns off once it is at or below
+``wq_high``. A testbench that checks which lookup is the first above the
+watermark must therefore follow the level in use, not ``wq_level``.
+
+For a miss that is above the watermark:
+
+1. No candidate is protected. Dirty CXL lines lose their second chance, no
+   chance bit is used, and the victim's chance bit is still set.
+2. A dirty candidate whose row matches an open batch (``m[w]`` = 0 with enable
+   bit 2 set) costs 0 in place of the cost formula. It ranks ahead of every
+   clean way one rank from LRU (age 6). Between two such ways, and between
+   such a way and a clean way of cost 0 (age 7, local or with ``W`` = 0), the
+   older way ranks first.
+
+The occupancy bounds still choose the candidates first, and the rule only
+changes the order among them. Ties are broken as before, by age and then by
+way number. The row match is the one of the cost formula, taken from the open
+batches after edge *a+2*. A row whose batch closes at edge *a+2* matches only
+if a batch for the same row opens at that edge, and a close after edge *a+2*
+does not change the match of this decision. A lookup that is not above the
+watermark is decided exactly as in ``base``.
+
+Per-class drain thresholds (eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two registers replace the shared drain threshold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 12 46
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x05
+     - ``threshold``
+     - 5:0
+     - 16
+     - A write sets both class thresholds, a read returns ``threshold_local``
+   * - 0x08
+     - ``threshold_local``
+     - 5:0
+     - 16
+     - Drain threshold ``T_local`` of local batches, 1 to 32
+   * - 0x09
+     - ``threshold_cxl``
+     - 5:0
+     - 16
+     - Drain threshold ``T_cxl`` of CXL batches, 1 to 32
+
+Values are clamped as for every field: 0 is stored as 1, and 33 to 63 are
+stored as 32. A write returns the clamped value. With both thresholds equal
+the unit behaves exactly as ``eco1``, and software written for ``base`` that
+uses 0x05 keeps the threshold behaviour of ``base``, because 0x05 still sets
+the threshold of every batch. Note that the watermark rule of ``eco1`` is on
+from reset (``wq_high`` 96, enable bit 3 set).
+
+Each batch uses the threshold of its class (the class bit of its row key) in
+place of ``T`` in every rule of the closes above. A batch that receives an
+append closes when its count after the appends of the edge is at least the
+threshold of its class, so after a lowered threshold the next append closes
+it. A write accepted at edge *a*
+applies to the batch decisions made at edge *a+2* and later, to batches that
+are already open as well. An open batch whose count is at or above its
+class's new threshold therefore becomes due for the further close, and the
+threshold of the other class does not affect it.

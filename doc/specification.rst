@@ -327,7 +327,8 @@ halo of at least 2 um. Their obstructions cover M1 to M4, so M5 to M7 route
 over them.
 
 The power grid has followpin rails on M1 and M2 and straps on M5, M6 and M7,
-with vias to the macros' M4 supply pins. The M7 straps are the block's
+with vias to the macros' M4 supply pins. Over the descriptor banks, which
+draw the most current, the M6 and M7 straps are twice as dense. The M7 straps are the block's
 supply pins, because signals also use M7 and a top level can reach the block
 only from M8. The static drop must stay within 2% of the supply on each rail
 with 3 mW in each SRAM. Signals use M1 to M7.
@@ -369,3 +370,57 @@ fields, about 12 flip-flops and 40 gates). Placement leaves room near the
 selectors and the configuration registers for up to 300 cells each, and the
 configuration registers' clock-gate leaf has spare fan-out for new
 flip-flops.
+
+Revisions
+---------
+
+The unit ships in three revisions. ``base`` is the design described above.
+``eco1`` adds the write-queue watermark rule to the selector, and ``eco2``
+adds per-class drain thresholds to ``eco1``. Each revision is made on the
+routed database of the one before it, so the RTL of ``base`` stays frozen and
+each change is a patch applied to a copy. The interface guide gives the rules
+of each revision at the ports and registers.
+
+Watermark rule (eco1)
+~~~~~~~~~~~~~~~~~~~~~
+
+Above the write-queue high watermark the far-memory write queue is close to
+full, so the selector stops keeping dirty CXL lines and prefers dirty lines
+that join a row already being batched. Two changes follow. No candidate is
+protected, so dirty CXL lines lose their second chance. A dirty way whose row
+matches an open batch costs 0, which ranks it ahead of every clean way one
+rank from LRU (age 6, cost at least 1). Only an older matched dirty way or a
+clean way of cost 0 (age 7, local or with ``W`` = 0) still ranks ahead of
+it.
+
+The level is compared with ``wq_high`` when the lookup takes its other
+configuration fields, at edge 1, and the result travels with the lookup to
+S3 and S4. Each pipeline keeps its own three-stage copy (one flip-flop per
+stage). The second-chance change acts on the protect mask before S3, and the
+cost change replaces the registered partial cost of a matched dirty way at
+S4, ahead of the existing ranking. The decision latency and the stage
+boundaries do not change.
+
+Per-class drain thresholds (eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A local batch and a CXL batch close by count at thresholds of their own, so
+that CXL rows, which cost more to open, can be drained in longer batches. The
+class of a batch is the class bit of its row key. Every count rule of the
+open-batch table (the close at an append and the further close after a
+lowered threshold) compares the slot's count with the threshold of the
+slot's class. Because the 20 slots compare their counts in parallel, each
+slot selects its class's threshold with a multiplexer of its own. The shared
+threshold register stays as the local threshold, and a second 6-bit register
+holds the CXL threshold.
+
+Change budget
+~~~~~~~~~~~~~
+
+Each revision may add or move at most 300 cells. The selector change needs
+about 80 cells in each selector (the protect and cost gating, three
+flip-flops and a 7-bit comparison). The threshold change needs about 13
+cells in each of the 20 slots, because each slot compares its count with both
+polarities of every threshold bit, plus the CXL register, its write and read
+logic. This is far more than the 40 gates first estimated for a single
+comparison, and the run records give the counts measured on the layout.
