@@ -116,6 +116,19 @@ $(FINAL)/$(DESIGN_NAME).png: $(call hashes,flow/picture.tcl $(FINAL)/$(DESIGN_NA
 	$(call picture,routed,$(FINAL)/$(DESIGN_NAME).def,$@,0.4)
 	@size=$$(stat -c %s $@); echo "   $@ is $$((size / 1024)) kB"; test $$size -lt 307200
 
+# The README's picture of the floorplan from the routed DEF: cells coloured by unit, the macros named and the clock
+# trunk. The GUI draws it off screen, and its colours are cut to 64 to keep the file small.
+$(FINAL)/$(DESIGN_NAME)_floorplan.png: $(call hashes,flow/floorplan_picture.tcl $(FINAL)/$(DESIGN_NAME).def)
+	@echo "== picture floorplan"
+	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL)/$(DESIGN_NAME).def IMAGE_FILE=$@.full.png \
+	    RESOLUTION=0.2 timeout $(CHECK_TIMEOUT) openroad -gui -no_splash -exit flow/floorplan_picture.tcl \
+	    > $(LOGS)/picture_floorplan.log 2>&1 || { tail -20 $(LOGS)/picture_floorplan.log; exit 1; }
+	@convert $@.full.png +dither -colors 64 $@ && rm $@.full.png
+	@size=$$(stat -c %s $@); echo "   $@ is $$((size / 1024)) kB"; test $$size -lt 307200
+
+.PHONY: picture
+picture: $(FINAL)/$(DESIGN_NAME)_floorplan.png
+
 synth: $(SYNTH_NETLIST)
 layout: $(FLOW)/detail_place.odb $(FLOW)/global_place.png $(FLOW)/detail_place.png
 route: $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).png
@@ -143,6 +156,16 @@ check-routed: $(FINAL)/$(DESIGN_NAME).odb $(FLOW)/scan_chains.tsv
 check-clock: $(FINAL)/$(DESIGN_NAME).odb
 	@echo "== check clock: routed tree at the slow corner"
 	@$(CHECK_CLOCK)
+
+# Room for the late changes in the routed design: free sites near the units they touch, the clock leaves they load
+# and the scan chains they join
+.PHONY: eco-room
+eco-room: $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).spef $(FLOW)/scan_chains.tsv
+	@echo "== ECO room of the routed design, report in $(FLOW)/reports/eco_room.txt"
+	@$(FLOW_ENV) DB_FILE=$(FINAL)/$(DESIGN_NAME).odb SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef CHAINS_FILE=$(FLOW)/scan_chains.tsv \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/measure_room.tcl > $(LOGS)/eco_room.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_room.log; exit 1; }
+	@cat $(FLOW)/reports/eco_room.txt
 
 check-flow: $(FLOW)/global_place.odb
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
@@ -200,6 +223,18 @@ handoff: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
 	    KIT_LIBS="$(SLOW_LIBS)" timeout $(CHECK_TIMEOUT) sta -threads $(THREADS) -no_splash -exit scripts/check_handoff_liberty.tcl
 	@echo "== hand-off views in $(HANDOFF)"
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "   %10d  %s\n", $$5, $$9 }'
+
+# A test top over the abstract: a grid on M8 and M9 whose vias land on the block's M7 supply pins, checked against the
+# abstract's M7 obstruction
+TOP_LEF ?= $(HANDOFF)/$(DESIGN_NAME).lef
+.PHONY: check-top-vias
+check-top-vias: $(TOP_LEF)
+	@echo "== check top vias: grid over $(TOP_LEF)"
+	@mkdir -p $(LOGS)
+	@env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(TOP_LEF) PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(FLOW)/top_vias \
+	    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit scripts/check_top_vias.tcl > $(LOGS)/top_vias.log 2>&1; \
+	    status=$$?; grep -E "^(block|vias|  |PASS|FAIL)" $(LOGS)/top_vias.log; \
+	    if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(LOGS)/top_vias.log; then tail -20 $(LOGS)/top_vias.log; fi; exit $$status
 
 clean:
 	rm -rf $(FLOW)

@@ -40,7 +40,8 @@ on). Place the tag pipeline's port strip west of the block so that those
 wires run straight. The clocks, resets and ``wq_level`` are on the north
 edge, with ``core_clk`` at its middle, and the scan ports on the south edge.
 Signals inside the block use M1 to M7, and the abstract blocks those layers
-over the whole die, so you can route over it on M8 and M9.
+over the whole die, but for openings around the M7 supply pins (see Power), so
+you can route over it on M8 and M9.
 
 Clocks and resets
 -----------------
@@ -84,6 +85,21 @@ the block draws about 82 mW at TT, 67 mW of it in the twelve SRAMs at 3 mW
 each, and its own static drop is about 0.75% of the supply, worst at state
 bank 0. The limit of 2% covers the block and the top together, so your grid
 must keep its drop to the block's pins within the remaining 1.25%.
+
+The abstract blocks M7 over the whole die except for an opening 80 nm wide
+around each supply strap, so that your V7 vias can land on the straps. The
+opening is too narrow for any wire of yours, so nothing else can be routed
+into it. ``make check-top-vias`` places the block in a test top, builds a VDD
+and VSS grid on M8 and M9 over it and checks every V7 via against the
+abstract's pins and M7 obstruction. On the abstract of the routed base of
+commit 42d1244 it placed 187 VDD and 187 VSS vias, each on a strap of its own
+net and at least 72 nm from the obstruction. On the same abstract without the
+openings, all 374 vias lay inside the obstruction and the check failed. With
+the denser straps over the descriptor banks (commit 56ed1c3) it placed 272
+vias of each supply, and passed. Note
+that the rule check of OpenROAD's detailed router reported nothing on this
+top, not even a short added on purpose between the two supplies' fixed wires,
+and the router does not route supply nets, so neither catches this fault.
 
 Test
 ----
