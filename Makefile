@@ -198,19 +198,46 @@ signoff: route
 	@if [ -s $(LOGS)/signoff_failed.txt ]; then echo "signoff: failed: $$(sort -u $(LOGS)/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every step passed"
 
-# Views for chip integration: the abstract and the timing models written from the routed database, and copies of the
-# GDS, netlist, parasitics and constraints. The abstract and every model are read back and held to the netlist's ports.
+# Views for chip integration: the abstract, the timing models and the stand-alone constraints written from the routed
+# design, and copies of the GDS, netlist and parasitics. The abstract and every model are read back and held to the
+# netlist's ports, and the constraints are read back in a clean environment and held to the project SDC.
+HANDOFF_MODES := func shift
 HANDOFF_COPIES := $(addprefix $(HANDOFF)/,$(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).spef)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+handoff_sdc = $(HANDOFF)/$(1)$(if $(filter-out SS,$(2)),_$(2)).sdc
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(mode),$(corner))))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
 
 $(HANDOFF_COPIES): $(HANDOFF)/%: $(HASHES)/$(FINAL)/%.sha256
 	@mkdir -p $(@D)
 	@cp $(FINAL)/$* $@
 
-$(HANDOFF)/%.sdc: $(HASHES)/constraints/%.sdc.sha256
-	@mkdir -p $(@D)
-	@cp constraints/$*.sdc $@
+# Constraints of one mode with every figure that the project SDC measures on the layout written as a number. The
+# budgets follow the clock tree, so each corner gets its own file, and the slow corner's carries the mode's name.
+define handoff_constraints
+	@echo "== hand-off: constraints $(1) at $(2)"
+	@mkdir -p $(@D) $(LOGS) $(FLOW)/reports
+	@start=$$(date +%s); \
+	    env DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=constraints/$(1).sdc DEF_FILE=$(FINAL)/$(DESIGN_NAME).def \
+	    SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef CORNER=$(2) KIT_LEFS="$(STREAM_LEFS)" KIT_LIBS="$(call corner_libs,$(2))" \
+	    OUTPUT_FILE=$@ REFERENCE_FILE=$(FLOW)/reports/handoff_$(1)_$(2).txt \
+	    timeout $(STAGE_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl \
+	    > $(LOGS)/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -20 $(LOGS)/handoff_sdc_$(1)_$(2).log; exit 1; }; \
+	    echo "   constraints $(1) at $(2) took $$(( $$(date +%s) - start )) s"
+	@grep "^handoff:" $(LOGS)/handoff_sdc_$(1)_$(2).log
+endef
+
+HANDOFF_SDC_INPUTS := $(call hashes,flow/handoff_sdc.tcl $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).spef)
+
+$(HANDOFF)/%_TT.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+	$(call handoff_constraints,$*,TT)
+
+$(HANDOFF)/%_FF.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+	$(call handoff_constraints,$*,FF)
+
+$(HANDOFF)/%.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+	$(call handoff_constraints,$*,SS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
@@ -221,6 +248,12 @@ handoff: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
 	@echo "== check hand-off: timing models"
 	@env DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILES="$(HANDOFF_MODELS)" NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
 	    KIT_LIBS="$(SLOW_LIBS)" timeout $(CHECK_TIMEOUT) sta -threads $(THREADS) -no_splash -exit scripts/check_handoff_liberty.tcl
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    echo "== check hand-off: constraints $(mode) at $(corner)"; \
+	    env -i PATH="$$PATH" HOME="$$HOME" DESIGN_NAME=$(DESIGN_NAME) NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
+	        SPEF_FILE=$(HANDOFF)/$(DESIGN_NAME).spef SDC_FILE=$(call handoff_sdc,$(mode),$(corner)) CORNER=$(corner) \
+	        KIT_LIBS="$(call corner_libs,$(corner))" REFERENCE_FILE=$(FLOW)/reports/handoff_$(mode)_$(corner).txt \
+	        timeout $(CHECK_TIMEOUT) sta -threads $(THREADS) -no_splash -exit scripts/check_handoff_sdc.tcl || exit 1;))
 	@echo "== hand-off views in $(HANDOFF)"
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "   %10d  %s\n", $$5, $$9 }'
 

@@ -23,8 +23,10 @@ Views
      - ``vsu.v``
    * - Parasitics
      - ``vsu.spef``
-   * - Constraints of the ``func`` and ``shift`` modes
-     - ``func.sdc``, ``shift.sdc``
+   * - Constraints of the ``func`` and ``shift`` modes, one file for each of
+       SS, TT and FF
+     - ``func.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift.sdc``,
+       ``shift_TT.sdc``, ``shift_FF.sdc``
 
 The SRAM models have a typical timing view only, so every timing figure that
 passes through an SRAM is an estimate.
@@ -74,6 +76,35 @@ Port budgets
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 10 fF load. The hold budget of every port is 0 ps.
+
+Constraints
+-----------
+
+The constraint files are plain SDC and need none of the project's scripts.
+Each holds one mode's clocks, uncertainties, derates, case analysis, port
+loads and drivers, port delays and timing exceptions, and sets the clocks
+propagated, so you read it after the libraries, the netlist and
+``vsu.spef``.
+
+The budgets above count from the mean clock arrival at the block's
+registers, and that arrival changes with the corner. Each file therefore
+adds the clock arrival at one register near the mean to every input delay
+and subtracts it from every output delay, the late arrival for ``-max`` and
+the early one for ``-min``, and names that register in a comment. Use
+``func.sdc`` and ``shift.sdc`` with the SS libraries, and the files ending in
+``_TT`` and ``_FF`` with those corners. A file read at another corner is off
+by the change in arrival, about 60 ps on ``core_clk`` between SS and FF.
+
+Timing on ``vsu.spef`` differs a little from the block's sign-off, whose
+own extraction gives other parasitics. The worst slack reads up to 10 ps
+lower at SS and up to 1 ps higher at FF.
+
+In ``shift`` the kit's clock-gate Liberty needs care. Its falling arc has a
+condition on ``SE``, and with ``scan_en`` held at 1 OpenSTA then passes no
+rising edge through a clock gate, so 3,725 endpoints behind the gates go
+unclocked. The block's sign-off times ``shift`` with a copy of the kit's
+sequential Liberty whose clock-gate falling arc has no ``when`` condition,
+and you should do the same.
 
 Power
 -----
