@@ -117,3 +117,73 @@ covers it. Test runs are the ``+test=`` runs of the top-level testbench.
      - The oldest open batch closes whenever the admission test fails and
        nothing is queued or draining.
      - ``store_full``
+
+Late changes
+------------
+
+The rules of the two late changes (the revision sections of the
+specification and the interface guide) were read in the same way before
+their patches were written, by a reviewer with no part in them, given the
+requirements, the specification and the revision sections. Runs named here
+belong to the bench of the revision that the change enters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The guide said that ``eco2`` with equal thresholds behaves as
+       ``base``, but the watermark rule is on from reset: at level 100 a
+       matched dirty way of age 0 beats a clean way of age 6.
+     - Medium
+     - ``eco2`` with equal thresholds behaves as ``eco1``. Only ``wq_high``
+       127 gives the decisions of ``base``.
+     - ``workload`` and ``fm_reset`` on ``eco1`` and ``eco2``
+   * - E2
+     - A class threshold lowered to 4 under a batch of 10: "closes when its
+       count reaches T" leaves the batch open at the next append if read as
+       equality.
+     - Medium
+     - A batch closes when its count after the edge's appends is at least
+       its class's threshold, in ``base`` too.
+     - ``thresholds``
+   * - E3
+     - The per-class thresholds need about 13 cells in each of 20 slots, near
+       the 300-cell limit, and the room was kept beside the selectors and
+       the configuration registers only.
+     - Medium
+     - Free sites beside the slots' comparison logic measured (ten times the
+       need), and the change placed and counted on the routed base.
+     - ``runs/eco-room.rst``, ``runs/eco2.rst``
+   * - E4
+     - The guide gave no bound on how far the level in use trails
+       ``wq_level``, so a model driven from ``wq_level`` can disagree on the
+       first lookup above the watermark.
+     - Medium
+     - The test uses the level in use at edge 1, which ``status`` returns,
+       and the level in use moves in jumps when ``wq_level`` moves.
+     - ``watermark`` (probes checked against the level read at the same edge)
+   * - E5
+     - The match is per row: a row whose batch closes at edge *a+2* and
+       reopens there by a line conflict still matches.
+     - Low
+     - The rule is stated per row.
+     - ``watermark`` (close at *a+2*, at *a+3*, and a conflict at *a+2*)
+   * - E6
+     - Nothing at the ports told the revisions apart, and the suggested
+       probe wrote the CXL threshold.
+     - Low
+     - Software reads 0x09, which reads 0 before ``eco2``.
+     - ``thresholds`` (reset values)
+   * - E7
+     - The specification said that only a clean way of cost 0 ranks ahead of
+       a matched dirty way above the watermark, leaving out an older matched
+       dirty way.
+     - Low
+     - Wording fixed.
+     - ``watermark`` (ties at cost 0)

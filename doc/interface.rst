@@ -300,7 +300,7 @@ stored and returned.
      -
      -
      - 0
-     - Reserved for per-class drain thresholds: read 0, writes ignored
+     - Reserved: read 0, writes ignored (per-class drain thresholds in ``eco2``, see Revisions)
    * - 0x0A
      - ``status``
      - see text
@@ -576,8 +576,10 @@ Write-queue level
 ``wq_level`` is registered on ``fm_clk``. A tracked level moves one step per
 ``fm_clk`` cycle toward it and is sent as a Gray code. On ``core_clk`` each
 Gray bit passes a two-flop synchronizer, and the level in use changes only
-when two successive synchronized codes agree. The level is therefore a few
-cycles behind ``wq_level``, and affects only the cost of dirty ways.
+when two successive synchronized codes agree. The level in use is therefore
+a few cycles behind ``wq_level``, and while ``wq_level`` moves it changes in
+jumps and skips values (a ramp from 40 to 60 read 40, 46, 54 and 60). In
+``base`` it affects only the cost of dirty ways.
 
 Revisions
 ---------
