@@ -92,3 +92,6 @@ Records
    first-signoff
    release-1
    release-2
+   own-checks
+   handoff-sdc
+   eco-room
