@@ -15,7 +15,7 @@ PLACED_NETLIST := $(CI_DIR)/netlist/$(DESIGN_NAME)_placed.v
 NETLIST ?= $(PLACED_NETLIST)
 CHAINS_FILE ?= $(FLOW)/scan_chains.tsv
 
-.PHONY: ci ci-function ci-early equiv-layout xprop scan-shift check-tools
+.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 xprop scan-shift check-tools
 
 # Tools that the machine image must provide
 check-tools:
@@ -48,21 +48,33 @@ $(PLACED_NETLIST): $(FLOW)/detail_place.odb scripts/write_netlist.tcl
 
 # Equivalence of a layout netlist with the RTL in functional mode. Scan outputs come off both sides and scan_en is
 # held at 0, because the RTL has no chains. The checker refuses inputs behind a symbolic link or in its working folder.
-LAYOUT_EQUIV_DIR := $(CI_DIR)/equiv
-equiv-layout: $(NETLIST) $(SYNTH_NETLIST)
-	@echo "== equivalence of $(NETLIST) with the RTL"
-	@rm -rf $(LAYOUT_EQUIV_DIR) && mkdir -p $(LAYOUT_EQUIV_DIR)/in
+# The arguments are the netlist, the synthesis folder whose hints the checker takes (none if empty), the RTL files and
+# the work folder.
+define layout_equiv
+	@echo "== equivalence of $(1) with the RTL"
+	@rm -rf $(4) && mkdir -p $(4)/in
 	@$(SYNTHESIS) ref --threads $(THREADS) --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	    -o $(LAYOUT_EQUIV_DIR)/in/ref.v --findings $(LAYOUT_EQUIV_DIR)/in/findings.txt $(DESIGN_FILES) \
-	    > $(LAYOUT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(LAYOUT_EQUIV_DIR)/ref.log; exit 1; }
-	@python3 scripts/drop_ports.py $(NETLIST) $(LAYOUT_EQUIV_DIR)/in/net.v scan_out
-	@cp -r $(FLOW)/synth/stages $(LAYOUT_EQUIV_DIR)/in/stages
-	@sed -e "s|@TOP@|$(DESIGN_NAME)|" -e "s|@THREADS@|$(THREADS)|" \
-	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv.yaml > $(LAYOUT_EQUIV_DIR)/job.yaml
-	@echo "constants: {scan_en: 0}" >> $(LAYOUT_EQUIV_DIR)/job.yaml
-	@cd $$(realpath $(LAYOUT_EQUIV_DIR)) && timeout $(CI_STEP_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(3) \
+	    > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	@python3 scripts/drop_ports.py $(1) $(4)/in/net.v scan_out
+	@$(if $(2),cp -r $(2)/stages $(4)/in/stages,true)
+	@sed -e "s|@TOP@|$(DESIGN_NAME)|" -e "s|@THREADS@|$(THREADS)|" $(if $(2),,-e "/^hints:/d") \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv.yaml > $(4)/job.yaml
+	@echo "constants: {scan_en: 0}" >> $(4)/job.yaml
+	@cd $$(realpath $(4)) && timeout $(CI_STEP_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep "Verdict\|Found difference" run.log || tail -20 run.log; \
 	    echo "equivalence exit $$status"; exit $$status
+endef
+
+LAYOUT_EQUIV_DIR := $(CI_DIR)/equiv
+equiv-layout: $(NETLIST) $(SYNTH_NETLIST)
+	$(call layout_equiv,$(NETLIST),$(FLOW)/synth,$(DESIGN_FILES),$(LAYOUT_EQUIV_DIR))
+
+# Equivalence of a revision's final netlist with its own RTL. That netlist comes from the base's synthesis and the ECO
+# stages, so the hints of the revision's own synthesis do not describe it: with them the checker paired registers
+# wrongly and gave up (INCONCLUSIVE after 700 s on eco1), and without hints it proved eco1 in 30 s.
+equiv-eco1 equiv-eco2: equiv-eco%: build/eco%/flow/final/$(DESIGN_NAME).v build/eco%/sources.sha256
+	$(call layout_equiv,build/eco$*/flow/final/$(DESIGN_NAME).v,,$(call revision_files,eco$*),build/eco$*/equiv)
 
 # Four-state reset check of the RTL
 XPROP_DIR := $(CI_DIR)/xprop

@@ -8,18 +8,29 @@ EQUIVALENCE := eqcheck
 # Synthesis
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN_NAME).v
 
+# Synthesize the RTL files $(2) into the netlist $(1), with the log $(3)
+define synthesize
+	@test -n "$(strip $(2))" || { echo "synthesis: design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(dir $(1)) $(dir $(3))
+	@start=$$(date +%s); \
+	    env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(patsubst %/,%,$(dir $(1))) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    DESIGN_FILES="$(strip $(2))" SDC_FILE=$(SDC_FILE) \
+	    timeout $(STAGE_TIMEOUT) $(SYNTHESIS) tools/synth.tcl > $(3) 2>&1 \
+	    || { tail -20 $(3); exit 1; }; \
+	    echo "   synthesis took $$(( $$(date +%s) - start )) s"
+	@grep "FLOW-040" $(3)
+	@cat $(dir $(1))summary.txt
+endef
+
 $(SYNTH_NETLIST): $(call hashes,tools/synth.tcl $(SDC_FILE) $(DESIGN_FILES))
 	@echo "== synthesis"
-	@test -n "$(strip $(DESIGN_FILES))" || { echo "synthesis: design.json lists no RTL files"; exit 1; }
-	@mkdir -p $(@D) $(LOGS)
-	@start=$$(date +%s); \
-	    env DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	    DESIGN_FILES="$(DESIGN_FILES)" SDC_FILE=$(SDC_FILE) \
-	    timeout $(STAGE_TIMEOUT) $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1 \
-	    || { tail -20 $(LOGS)/synth.log; exit 1; }; \
-	    echo "   synthesis took $$(( $$(date +%s) - start )) s"
-	@grep "FLOW-040" $(LOGS)/synth.log
-	@cat $(@D)/summary.txt
+	$(call synthesize,$@,$(DESIGN_FILES),$(LOGS)/synth.log)
+
+# Synthesis of a revision's patched RTL, which is the reference of its equivalence check and is never placed
+REVISION_NETLISTS := build/eco1/flow/synth/$(DESIGN_NAME).v build/eco2/flow/synth/$(DESIGN_NAME).v
+$(REVISION_NETLISTS): build/%/flow/synth/$(DESIGN_NAME).v: $(call hashes,tools/synth.tcl $(SDC_FILE) build/%/sources.sha256)
+	@echo "== synthesis of $*"
+	$(call synthesize,$@,$(call revision_files,$*),build/$*/flow/logs/synth.log)
 
 # Equivalence of the synthesized netlist with the RTL. The checker refuses inputs behind a symbolic link or in its
 # working folder, so it runs in the real build folder with its inputs one folder below.
