@@ -33,12 +33,13 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOW_ENV := env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW) DESIGN_NAME=$(DESIGN_NAME) \
     SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$(SYNTH_NETLIST)
 
+# Run the stage flow/$(1).tcl, with its log in $(2) (the base's log folder if empty) and more settings $(3)
 define stage
 	@echo "== $(1)"
-	@mkdir -p $(LOGS)
+	@mkdir -p $(or $(2),$(LOGS))
 	@start=$$(date +%s); \
-	    $(FLOW_ENV) timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
-	    || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	    $(FLOW_ENV) $(3) timeout $(STAGE_TIMEOUT) $(LAYOUT) flow/$(1).tcl > $(or $(2),$(LOGS))/$(1).log 2>&1 \
+	    || { tail -20 $(or $(2),$(LOGS))/$(1).log; exit 1; }; \
 	    echo "   $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -82,7 +83,7 @@ $(FLOW)/detail_route.odb: $(call hashes,flow/detail_route.tcl $(FLOW_COMMON) $(F
 	@cat $(FLOW)/reports/detail_route.txt $(FLOW)/reports/detail_route_timing.txt
 
 $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).spef &: \
-    $(call hashes,flow/finish.tcl $(FLOW_COMMON) $(FLOW)/detail_route.odb $(SDC_FILE))
+    $(call hashes,flow/finish.tcl flow/final.tcl $(FLOW_COMMON) $(FLOW)/detail_route.odb $(SDC_FILE))
 	$(call stage,finish)
 	@cat $(FLOW)/reports/final_timing.txt
 
@@ -90,22 +91,27 @@ $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(FINAL)/$(DESIGN_NAME).gds: $(call hashes,flow/stream.py $(FINAL)/$(DESIGN_NAME).def)
+define stream
 	@echo "== stream"
 	@start=$$(date +%s); \
-	    timeout $(STAGE_TIMEOUT) klayout -zz -rd def_file=$(FINAL)/$(DESIGN_NAME).def -rd gds_file=$@.new \
+	    timeout $(STAGE_TIMEOUT) klayout -zz -rd def_file=$(1) -rd gds_file=$@.new \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" \
-	    -rd design=$(DESIGN_NAME) -rd allow_empty='fakeram.*' -r flow/stream.py > $(LOGS)/stream.log 2>&1 \
-	    || { tail -20 $(LOGS)/stream.log; exit 1; }; \
+	    -rd design=$(DESIGN_NAME) -rd allow_empty='fakeram.*' -r flow/stream.py > $(2)/stream.log 2>&1 \
+	    || { tail -20 $(2)/stream.log; exit 1; }; \
 	    echo "   stream took $$(( $$(date +%s) - start )) s"
 	@mv $@.new $@
+endef
 
-# Pictures of the placements, and a coarser one of the routed design that stays under 300 kB
+$(FINAL)/$(DESIGN_NAME).gds: $(call hashes,flow/stream.py $(FINAL)/$(DESIGN_NAME).def)
+	$(call stream,$(FINAL)/$(DESIGN_NAME).def,$(LOGS))
+
+# Pictures of the placements, and a coarser one of the routed design that stays under 300 kB. A revision's picture
+# gives its log folder ($(5)) and the list of cells to mark ($(6)).
 define picture
 	@echo "== picture $(1)"
 	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(2) IMAGE_FILE=$(3) RESOLUTION=$(4) \
-	    timeout $(CHECK_TIMEOUT) openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$(1).log 2>&1 \
-	    || { tail -20 $(LOGS)/picture_$(1).log; exit 1; }
+	    $(if $(6),MARK_FILE=$(6)) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit flow/picture.tcl \
+	    > $(or $(5),$(LOGS))/picture_$(1).log 2>&1 || { tail -20 $(or $(5),$(LOGS))/picture_$(1).log; exit 1; }
 	@test -s $(3)
 endef
 
@@ -132,6 +138,57 @@ picture: $(FINAL)/$(DESIGN_NAME)_floorplan.png
 synth: $(SYNTH_NETLIST)
 layout: $(FLOW)/detail_place.odb $(FLOW)/global_place.png $(FLOW)/detail_place.png
 route: $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).png
+
+# Revisions. Each one patches a copy of the RTL, bench and tests of the revision before it, and changes that
+# revision's routed database by a scripted ECO stage. The copy keeps the patch's own design.json, and the revision's
+# design.json beside the copy points into it, because sign-off reads paths from the project root.
+.PHONY: eco1 eco2
+REVISION_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv tests/*.sv))
+revision_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
+
+# Copy the sources of the revision $(1) from the folder $(2), patch them and list their hashes
+define revision_sources
+	@echo "== sources of $(1)"
+	@rm -rf build/$(1)/src.new && mkdir -p build/$(1)/src.new
+	@cp -r $(addprefix $(2)/,rtl tb tests design.json) build/$(1)/src.new/
+	@patch -s -p1 -d build/$(1)/src.new < eco/$(1).patch || { echo "sources: eco/$(1).patch does not apply"; exit 1; }
+	@rm -rf build/$(1)/src && mv build/$(1)/src.new build/$(1)/src
+	@python3 scripts/revision_design.py build/$(1)/src > build/$(1)/design.json
+	@cd build/$(1) && find src -type f | sort | xargs sha256sum > sources.sha256
+endef
+
+build/eco1/sources.sha256: $(call hashes,eco/eco1.patch $(REVISION_SOURCES))
+	$(call revision_sources,eco1,.)
+
+build/eco2/sources.sha256: $(call hashes,eco/eco2.patch build/eco1/sources.sha256)
+	$(call revision_sources,eco2,build/eco1/src)
+
+# ECO stages. Each starts from the routed database and scan chains of the revision before it.
+ECO_COMMON := flow/eco.tcl flow/final.tcl $(FLOW_COMMON) $(SDC_FILE)
+eco_settings = RESULTS_DIR=build/$(1)/flow START_DB=$(2)/final/$(DESIGN_NAME).odb START_CHAINS=$(2)/scan_chains.tsv
+
+build/eco1/flow/final/$(DESIGN_NAME).odb build/eco1/flow/final/$(DESIGN_NAME).def build/eco1/flow/final/$(DESIGN_NAME).v \
+    build/eco1/flow/final/$(DESIGN_NAME).spef build/eco1/flow/scan_chains.tsv &: \
+    $(call hashes,flow/eco1.tcl $(ECO_COMMON) $(FINAL)/$(DESIGN_NAME).odb $(FLOW)/scan_chains.tsv)
+	$(call stage,eco1,build/eco1/flow/logs,$(call eco_settings,eco1,$(FLOW)))
+	@sed "/^$$/q" build/eco1/flow/reports/eco.txt
+
+build/eco2/flow/final/$(DESIGN_NAME).odb build/eco2/flow/final/$(DESIGN_NAME).def build/eco2/flow/final/$(DESIGN_NAME).v \
+    build/eco2/flow/final/$(DESIGN_NAME).spef build/eco2/flow/scan_chains.tsv &: \
+    $(call hashes,flow/eco2.tcl $(ECO_COMMON) build/eco1/flow/final/$(DESIGN_NAME).odb build/eco1/flow/scan_chains.tsv)
+	$(call stage,eco2,build/eco2/flow/logs,$(call eco_settings,eco2,build/eco1/flow))
+	@sed "/^$$/q" build/eco2/flow/reports/eco.txt
+
+REVISION_GDS := $(foreach revision,eco1 eco2,build/$(revision)/flow/final/$(DESIGN_NAME).gds)
+$(REVISION_GDS): build/%/flow/final/$(DESIGN_NAME).gds: $(call hashes,flow/stream.py build/%/flow/final/$(DESIGN_NAME).def)
+	$(call stream,build/$*/flow/final/$(DESIGN_NAME).def,build/$*/flow/logs)
+
+# A revision's picture shows the macros and the cells that its ECO added, resized or moved
+REVISION_PICTURES := $(foreach revision,eco1 eco2,build/$(revision)/flow/final/$(DESIGN_NAME).png)
+$(REVISION_PICTURES): build/%/flow/final/$(DESIGN_NAME).png: $(call hashes,flow/picture.tcl build/%/flow/final/$(DESIGN_NAME).def)
+	$(call picture,changes,build/$*/flow/final/$(DESIGN_NAME).def,$@,0.2,build/$*/flow/logs,build/$*/flow/reports/eco_cells.txt)
+
+eco1 eco2: %: build/%/flow/synth/$(DESIGN_NAME).v build/%/flow/final/$(DESIGN_NAME).gds build/%/flow/final/$(DESIGN_NAME).png
 
 # Checks of the placed design against the floorplan and scan targets, of the routed design against the same, and of
 # the routed clock tree on its extracted wires
