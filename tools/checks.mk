@@ -6,7 +6,7 @@ CHECKS_MK := tools/checks.mk
 CI_DIR := build/ci
 CI_STEP_TIMEOUT := 1800
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function layout check-flow equiv-layout ci-early check-placed xprop scan-shift
+CI_STEPS := ci-function ci-revisions layout check-flow equiv-layout ci-early check-placed xprop scan-shift
 CI_LAYOUT_STEPS := check-flow equiv-layout ci-early check-placed scan-shift
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f $(CHECKS_MK)
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -27,6 +27,16 @@ check-tools:
 # Run every step, so that one failure does not hide the others
 ci:
 	@env CI_MAKE="$(CI_MAKE)" CI_LAYOUT_STEPS="$(CI_LAYOUT_STEPS)" bash scripts/ci_steps.sh $(CI_STEPS)
+
+# Design and bench checks of each revision, on its patched copy of the sources
+CI_REVISION_CHECKS := design,bench
+.PHONY: ci-revisions
+ci-revisions: build/eco1/sources.sha256 build/eco2/sources.sha256
+	@for revision in eco1 eco2; do \
+	    echo "== function checks of $$revision: $(CI_REVISION_CHECKS)"; \
+	    timeout $(CI_STEP_TIMEOUT) signoff run signoff/$(DESIGN_NAME)_$$revision.toml -j $(THREADS) \
+	        --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$$revision || exit 1; \
+	done
 
 # Function checks of the sign-off command
 ci-function:
@@ -76,14 +86,15 @@ equiv-layout: $(NETLIST) $(SYNTH_NETLIST)
 equiv-eco1 equiv-eco2: equiv-eco%: build/eco%/flow/final/$(DESIGN_NAME).v build/eco%/sources.sha256
 	$(call layout_equiv,build/eco$*/flow/final/$(DESIGN_NAME).v,,$(call revision_files,eco$*),build/eco$*/equiv)
 
-# Four-state reset check of the RTL
+# Four-state reset check of the RTL, of the base or of a revision's copy
 XPROP_DIR := $(CI_DIR)/xprop
+XPROP_TB ?= tests/xprop_tb.sv
 xprop:
-	@echo "== four-state reset check of the RTL"
+	@echo "== four-state reset check of the RTL with $(XPROP_TB)"
 	@test -n "$(strip $(DESIGN_FILES))" || { echo "xprop: design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(XPROP_DIR)
 	@timeout $(CI_STEP_TIMEOUT) $(SIMULATOR) sim $(SIM_OPTIONS) --top vsu_xprop_tb tb/models/*.sv $(DESIGN_FILES) \
-	    tests/xprop_tb.sv > $(XPROP_DIR)/run.log 2>&1; \
+	    $(XPROP_TB) > $(XPROP_DIR)/run.log 2>&1; \
 	    status=$$?; grep "^xprop:\|ERROR\|FATAL" $(XPROP_DIR)/run.log | head -40; \
 	    grep -qx "XPROP PASS" $(XPROP_DIR)/run.log || { echo "xprop: no pass line, exit $$status"; exit 1; }; \
 	    exit $$status
