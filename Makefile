@@ -190,6 +190,19 @@ $(REVISION_PICTURES): build/%/flow/final/$(DESIGN_NAME).png: $(call hashes,flow/
 
 eco1 eco2: %: build/%/flow/synth/$(DESIGN_NAME).v build/%/flow/final/$(DESIGN_NAME).gds build/%/flow/final/$(DESIGN_NAME).png
 
+# Hold a revision's macros and supply shapes to its start's, since the sign-off's frozen check does not name them
+.PHONY: check-eco1 check-eco2
+revision_start = $(if $(filter eco1,$(1)),$(FLOW),build/eco1/flow)
+check-eco1 check-eco2: check-%: build/%/flow/final/$(DESIGN_NAME).odb
+	@echo "== check eco: macros and supply shapes of $* against its start"
+	@env DB_FILE=$(call revision_start,$*)/final/$(DESIGN_NAME).odb DUMP_FILE=build/$*/flow/reports/frozen_start.txt \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_eco.tcl > build/$*/flow/logs/check_eco_start.log 2>&1 \
+	    || { tail -5 build/$*/flow/logs/check_eco_start.log; exit 1; }
+	@env DB_FILE=build/$*/flow/final/$(DESIGN_NAME).odb DUMP_FILE=build/$*/flow/reports/frozen_final.txt \
+	    START_DUMP=build/$*/flow/reports/frozen_start.txt timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_eco.tcl \
+	    > build/$*/flow/logs/check_eco.log 2>&1; status=$$?; grep "^check eco\|^  only\|^PASS\|^FAIL" build/$*/flow/logs/check_eco.log; \
+	    exit $$status
+
 # Checks of the placed design against the floorplan and scan targets, of the routed design against the same, and of
 # the routed clock tree on its extracted wires
 CHECK_FLOORPLAN := $(FLOW_ENV) CHECK_STAGE=floorplan DB_FILE=$(FLOW)/power_grid.odb CHAINS_FILE=$(FLOW)/scan_chains.tsv \
@@ -240,7 +253,13 @@ SIGNOFF_THREADS := 8
 SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)
 SIGNOFF_FLAGS :=
 SIGNOFF_TIMEOUT := 10800
-signoff: route
+signoff:
+	@failed=""; for revision in base eco1 eco2; do \
+	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@echo "signoff: every step of base, eco1 and eco2 passed"
+
+signoff-base: route
 	@rm -f $(LOGS)/signoff_failed.txt
 	@echo "== sign-off, reports in $(SIGNOFF_OUT)"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -252,8 +271,34 @@ signoff: route
 	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL)/$(DESIGN_NAME).v \
 	    || echo scan-shift >> $(LOGS)/signoff_failed.txt,true)
 	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory xprop || echo xprop >> $(LOGS)/signoff_failed.txt,true)
-	@if [ -s $(LOGS)/signoff_failed.txt ]; then echo "signoff: failed: $$(sort -u $(LOGS)/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: every step passed"
+	@if [ -s $(LOGS)/signoff_failed.txt ]; then echo "signoff: base failed: $$(sort -u $(LOGS)/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every step of base passed"
+
+# Sign-off of a revision, then the project's checks of its routed design and clock tree, the scan shift through its
+# netlist with the new chain lengths, the four-state run of its RTL, its equivalence with its RTL and its frozen
+# macros and supply shapes
+.PHONY: signoff-base signoff-eco1 signoff-eco2
+signoff-eco1 signoff-eco2: signoff-%: %
+	@rm -f build/$*/flow/logs/signoff_failed.txt
+	@echo "== sign-off of $*, reports in build/signoff/$(DESIGN_NAME)-$*"
+	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME)_$*.toml -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/$(DESIGN_NAME)-$* $(SIGNOFF_FLAGS) || echo sign-off >> build/$*/flow/logs/signoff_failed.txt
+	@echo "== check placed: routed design and scan of $*"
+	@$(FLOW_ENV) RESULTS_DIR=build/$*/flow CHECK_STAGE=placed DB_FILE=build/$*/flow/final/$(DESIGN_NAME).odb \
+	    CHAINS_FILE=build/$*/flow/scan_chains.tsv timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_placed.tcl \
+	    || echo check-routed >> build/$*/flow/logs/signoff_failed.txt
+	@echo "== check clock: routed tree of $* at the slow corner"
+	@$(FLOW_ENV) RESULTS_DIR=build/$*/flow DB_FILE=build/$*/flow/final/$(DESIGN_NAME).odb \
+	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_clock.tcl || echo check-clock >> build/$*/flow/logs/signoff_failed.txt
+	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory scan-shift NETLIST=build/$*/flow/final/$(DESIGN_NAME).v \
+	    CHAINS_FILE=build/$*/flow/scan_chains.tsv || echo scan-shift >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory xprop DESIGN_FILES="$(call revision_files,$*)" \
+	    XPROP_TB=build/$*/src/tests/xprop_tb.sv || echo xprop >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory equiv-$* || echo equiv >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(MAKE) --no-print-directory check-$* || echo check-eco >> build/$*/flow/logs/signoff_failed.txt
+	@if [ -s build/$*/flow/logs/signoff_failed.txt ]; then \
+	    echo "signoff: $* failed: $$(sort -u build/$*/flow/logs/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every step of $* passed"
 
 # Views for chip integration: the abstract, the timing models and the stand-alone constraints written from the routed
 # design, and copies of the GDS, netlist and parasitics. The abstract and every model are read back and held to the
