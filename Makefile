@@ -259,8 +259,10 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 	@echo "signoff: every step of base, eco1 and eco2 passed"
 
+# The hand-off views come first, so that the planted faults in them find the views built in their copies
 signoff-base: route
 	@rm -f $(LOGS)/signoff_failed.txt
+	@$(MAKE) --no-print-directory handoff-base || echo handoff >> $(LOGS)/signoff_failed.txt
 	@echo "== sign-off, reports in $(SIGNOFF_OUT)"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    || echo sign-off >> $(LOGS)/signoff_failed.txt
@@ -341,8 +343,20 @@ $(HANDOFF)/%_FF.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
 $(HANDOFF)/%.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
 	$(call handoff_constraints,$*,SS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
+# Views of the base and of each revision. A revision's views come from its final files, which its ECO stage made,
+# so the recursive call takes them as they are.
+.PHONY: handoff handoff-base handoff-eco1 handoff-eco2 handoff-views
+handoff: handoff-base handoff-eco1 handoff-eco2
+
+handoff-base:
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-eco1 handoff-eco2: handoff-%: %
+	@echo "== hand-off views of $*"
+	@$(MAKE) --no-print-directory handoff-views FLOW=build/$*/flow \
+	    $(foreach ext,odb def v spef gds,-o build/$*/flow/final/$(DESIGN_NAME).$(ext))
+
+handoff-views: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
 	@echo "== check hand-off: abstract"
 	@env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(HANDOFF)/$(DESIGN_NAME).lef NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
 	    DEF_FILE=$(FINAL)/$(DESIGN_NAME).def KIT_LEFS="$(STREAM_LEFS)" \

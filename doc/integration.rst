@@ -3,7 +3,42 @@ Integration notes
 
 This guide is for you if you place ``vsu`` in a chip. The ports and their
 behaviour are in the interface guide, and the design in the specification.
-The views are built by ``make handoff`` into ``build/flow/handoff/``.
+The views are built by ``make handoff`` into ``build/flow/handoff/`` for the
+base design and into ``build/eco1/flow/handoff/`` and
+``build/eco2/flow/handoff/`` for its two revisions.
+
+Revisions
+---------
+
+The block ships in three revisions, each made from the routed layout of the
+one before it by a scripted change, so pins, pin order, outline, SRAM places,
+power grid and clock tree are the same in all three. Integrate the one that
+your chip needs. The views of a revision replace those of the base one for
+one, and its abstract equals the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - Changes at the ports and registers
+     - Changes for integration
+   * - ``base``
+     - As the interface guide describes
+     - None
+   * - ``eco1``
+     - No port changes. Above the write-queue high watermark (register
+       0x07), dirty CXL lines lose their second chance and a dirty way
+       that joins an open batch costs 0, so decisions differ from ``base``
+       whenever the level in use exceeds ``wq_high``
+     - Six flip-flops join existing scan chains, so the lengths of four
+       chains grow by one or two (see Test). Timing models differ slightly
+   * - ``eco2``
+     - ``eco1``, and 0x08 and 0x09 become the local and CXL drain
+       thresholds (reset 16). A write to 0x05 sets both, and a read of 0x05
+       returns the local one. A read of 0x09 tells ``eco2`` from the others
+     - Six more flip-flops join existing scan chains. Timing models differ
+       slightly
 
 Views
 -----

@@ -71,12 +71,12 @@ says = "unknown control output"
 
 [[fault]]
 name = "abstract_missing_port"
-build = "make handoff && python3 tests/faults/drop_port.py build/flow/handoff/vsu.lef wb_ready"
-command = "make handoff"
+build = "make handoff-base && python3 tests/faults/drop_port.py build/flow/handoff/vsu.lef wb_ready"
+command = "make handoff-base"
 says = "FAIL ports: 693 signal pins for 694 ports, 1 missing (wb_ready)"
 
 [[fault]]
 name = "model_missing_port"
-build = "make handoff && python3 tests/faults/drop_port.py build/flow/handoff/vsu_SS.lib wb_ready"
-command = "make handoff"
+build = "make handoff-base && python3 tests/faults/drop_port.py build/flow/handoff/vsu_SS.lib wb_ready"
+command = "make handoff-base"
 says = "FAIL vsu_SS/ports: 693 pins for 694 ports, 1 missing (wb_ready)"
