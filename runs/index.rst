@@ -80,6 +80,16 @@ follows the table.
      - 0
      - 7,239
      - 50,924 placed
+   * - closure
+     - 0939ed8
+     - sign-off, whole, from a clean clone, frozen outline
+     - +33
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,207
+     - 50,334 placed
 
 Records
 -------
@@ -92,6 +102,7 @@ Records
    first-signoff
    release-1
    release-2
+   closure
    own-checks
    handoff-sdc
    eco-room
