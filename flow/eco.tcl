@@ -266,8 +266,9 @@ proc distance {a b} {
 }
 
 # Join each new flip-flop to the clock leaf and scan enable of the nearest flip-flop behind the same clock gate, and
-# into the nearest chain of its clock by breaking one scan link
-proc join_flops {} {
+# into the nearest chain of its clock by breaking one scan link. With balance, it goes into the nearest of the
+# shortest chains of its clock instead, to keep the chain lengths even.
+proc join_flops {{balance 0}} {
     global block chains registers
     set sources {}
     set flops {}
@@ -298,9 +299,12 @@ proc join_flops {} {
                 set nearest $other
                 set nearest_gap $gap
             }
-            if {$other_port eq $port && [dict exists $chained [plain_name $other]] && ($nearest_chained eq "" || $gap < $chained_gap)} {
+            if {$other_port ne $port || ![dict exists $chained [plain_name $other]]} continue
+            set length [expr {$balance ? [llength [dict get $chains [dict get $chained [plain_name $other]]]] : 0}]
+            if {$nearest_chained eq "" || $length < $chained_length || ($length == $chained_length && $gap < $chained_gap)} {
                 set nearest_chained $other
                 set chained_gap $gap
+                set chained_length $length
             }
         }
         if {$nearest eq "" || $nearest_chained eq ""} { error "eco: no flip-flop on the clock of [plain_name $flop]" }

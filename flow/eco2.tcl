@@ -9,6 +9,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 source $::env(FLOW_DIR)/eco.tcl
 begin_eco eco2
+read_spef [file rootname $::env(START_DB)].spef
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
@@ -54,6 +55,87 @@ for {set depth 0} {$depth < 4 && $reset eq ""} {incr depth} {
 if {$reset eq ""} { error "eco: no core reset found in the D logic of u_config.threshold_q" }
 puts "eco: reset of the configuration registers on [$reset getName]"
 
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+    return ""
+}
+
+proc logic_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        lappend inputs $iterm
+    }
+    return $inputs
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]
+}
+
+# Nets that a net depends on through logic: register outputs and undriven nets
+proc logic_sources {net} {
+    set sources {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq "" || [is_register [$driver getInst]]} {
+            dict set sources $net 1
+            continue
+        }
+        foreach iterm [logic_inputs [$driver getInst]] { lappend queue [$iterm getNet] }
+    }
+    return [dict keys $sources]
+}
+
+# Registers that take a net through logic, by plain name
+proc register_loads {net} {
+    set registers {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            if {[is_register $inst]} {
+                dict set registers [plain_name $inst] 1
+            } elseif {[output_of $inst] ne ""} {
+                lappend queue [output_of $inst]
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+# Evaluate a net from given values of its sources, with the Liberty function of each cell on the way
+set functions {}
+proc cell_function {master pin} {
+    global functions
+    if {![dict exists $functions $master/$pin]} {
+        set function [get_property [lindex [get_lib_pins */$master/$pin] 0] function]
+        dict set functions $master/$pin [regsub -all {[A-Z][A-Z0-9]*} [string map {* & + |} $function] {$value(&)}]
+    }
+    return [dict get $functions $master/$pin]
+}
+
+proc net_value {net sources} {
+    if {[dict exists $sources $net]} { return [dict get $sources $net] }
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_register [$driver getInst]]} { error "eco: [$net getName] has a source outside the given nets" }
+    set inst [$driver getInst]
+    foreach iterm [logic_inputs $inst] { set value([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $sources] }
+    return [expr [cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]]
+}
+
 # Decode the configuration address (data bits 71:64 of lookup port 0) and the op (bits 207:206)
 for {set bit 0} {$bit < 8} {incr bit} { set address_n($bit) [qn u_lookup_port0.data_q [expr {64 + $bit}]] }
 foreach bit {0 2 3} { set address($bit) [inverted $address_n($bit) address_$bit] }
@@ -62,63 +144,124 @@ set write [qn u_lookup_port0.data_q 206]
 set read [inverted $write read]
 set config_op [inverted [qn u_lookup_port0.data_q 207] config_op]
 
-# Select the CXL threshold at 0x05 and 0x09, and the local one at 0x05 and 0x08
-set either [gate XOR2x1_ASAP7_75t_R cxl_page [list A $address(2) B $address(3)]]
-set cxl_select [gate AND4x1_ASAP7_75t_R cxl_select [list A $low_page B $address_n(1) C $address(0) D $either]]
-set cxl_hold [gate INVx1_ASAP7_75t_R cxl_hold [list A $cxl_select]]
-set local_low [gate AO33x2_ASAP7_75t_R local_page [list A1 $address_n(3) A2 $address(2) A3 $address(0) \
-    B1 $address(3) B2 $address_n(2) B3 $address_n(0)]]
-set local_select [gate AND3x1_ASAP7_75t_R local_select [list A $low_page B $address_n(1) C $local_low]]
-set local_hold [gate INVx1_ASAP7_75t_R local_hold [list A $local_select]]
-set class_read [gate AND5x1_ASAP7_75t_R class_read [list A $config_op B $low_page C $address(3) D $address_n(2) \
-    E $address_n(1)]]
+# Tell whether a net of address bits alone is 1 at exactly one address
+proc decodes {net address} {
+    set sources [logic_sources $net]
+    if {![llength $sources]} { return 0 }
+    foreach source $sources { if {[lsearch -exact $::address_nets $source] < 0} { return 0 } }
+    for {set value 0} {$value < 256} {incr value} {
+        set inputs {}
+        for {set bit 0} {$bit < 8} {incr bit} { dict set inputs $::address_n($bit) [expr {!(($value >> $bit) & 1)}] }
+        if {[net_value $net $inputs] != ($value == $address)} { return 0 }
+    }
+    return 1
+}
 
-# Clamp the written value (data bits 5:0) to 1 to 32, as its complement
-for {set bit 0} {$bit < 6} {incr bit} { set data_n($bit) [qn u_lookup_port0.data_q $bit] }
-set low_zero [gate AND5x1_ASAP7_75t_R low_zero [list A $data_n(0) B $data_n(1) C $data_n(2) D $data_n(3) E $data_n(4)]]
-set over [gate NOR2x1_ASAP7_75t_R over [list A $data_n(5) B $low_zero]]
-set not_zero [gate NAND2x1_ASAP7_75t_R not_zero [list A $low_zero B $data_n(5)]]
-set written_n(0) [gate OA21x2_ASAP7_75t_R written_0 [list A1 $data_n(0) A2 $over B $not_zero]]
-for {set bit 1} {$bit < 5} {incr bit} { set written_n($bit) [gate OR2x2_ASAP7_75t_R written_$bit [list A $data_n($bit) B $over]] }
-set written_n(5) $data_n(5)
+# Find the decode of 0x05 in the D logic of the local threshold
+set address_nets {}
+for {set bit 0} {$bit < 8} {incr bit} { lappend address_nets $address_n($bit) }
+set decode_05 ""
+set queue {}
+for {set bit 0} {$bit < 6} {incr bit} { lappend queue [[[register u_config.threshold_q\[$bit\]] findITerm D] getNet] }
+set seen {}
+for {set depth 0} {$depth < 6 && $decode_05 eq ""} {incr depth} {
+    set next {}
+    foreach net $queue {
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[decodes $net 5]} {
+            set decode_05 $net
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [is_register [$driver getInst]]} continue
+        foreach iterm [logic_inputs [$driver getInst]] { lappend next [$iterm getNet] }
+    }
+    set queue $next
+}
+if {$decode_05 eq ""} { error "eco: no decode of 0x05 found in the D logic of u_config.threshold_q" }
+puts "eco: decode of 0x05 on [$decode_05 getName]"
 
-# Write both threshold registers. Bit 4 resets to 1 and the others to 0, for a reset value of 16.
-set old_inputs {}
-for {set bit 0} {$bit < 6} {incr bit} {
-    set flavor [expr {$bit == 4 ? "PP1P" : "PP0P"}]
-    set local [register u_config.threshold_q\[$bit\]]
-    set old_d [[$local findITerm D] getNet]
-    set local_d [new_net threshold_d_$bit]
-    connect_pin $local D $local_d
-    lappend old_inputs $old_d
-    set cxl_d [new_net threshold_cxl_d_$bit]
-    add_flop "u_config.threshold_cxl_q\\\[$bit\\\]\$_SDFFE_${flavor}_" u_config.threshold_q\[$bit\] $cxl_d
-    foreach {d select hold name} [list $local_d $local_select $local_hold threshold $cxl_d $cxl_select $cxl_hold threshold_cxl] {
-        set register_n [qn u_config.[expr {$name eq "threshold" ? "threshold_q" : "threshold_cxl_q"}] $bit]
-        set inputs [list A1 $select A2 $written_n($bit) B1 $hold B2 $register_n]
-        if {$bit == 4} {
-            set next_n [gate AO22x1_ASAP7_75t_R ${name}_next_$bit $inputs]
-            add_cell NAND2x1_ASAP7_75t_R ${name}_reset_$bit [list A $reset B $next_n Y $d]
+# Move the loads of a net that lead only to the given registers onto another net. A cell whose output also reaches
+# other registers is copied, so that those keep the old value.
+proc widen {old new allowed} {
+    foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [lsearch -exact $::new_cells $inst] >= 0} continue
+        if {[is_register $inst]} {
+            set reached [list [plain_name $inst]]
         } else {
-            set next [gate AOI22x1_ASAP7_75t_R ${name}_next_$bit $inputs]
-            add_cell AND2x2_ASAP7_75t_R ${name}_reset_$bit [list A $reset B $next Y $d]
+            set reached [register_loads [output_of $inst]]
+        }
+        set others [lsearch -all -inline -not -regexp $reached $allowed]
+        if {![llength $others]} {
+            connect_pin $inst [[$iterm getMTerm] getName] $new
+        } elseif {[llength $others] < [llength $reached]} {
+            set pins {}
+            foreach input [logic_inputs $inst] {
+                lappend pins [[$input getMTerm] getName] [expr {$input eq $iterm ? $new : [$input getNet]}]
+            }
+            set copy [gate [[$inst getMaster] getName] widened_[plain_name $inst] $pins]
+            widen [output_of $inst] $copy $allowed
         }
     }
 }
-lappend eco_notes "write_logic_removed [remove_dead_cells $old_inputs]"
 
-# Return the thresholds at 0x08 and 0x09. Those addresses read 0 in the base, so each term is ORed in at the D pin of
-# the lookup's tag register that takes the read data.
+# The local threshold answers at 0x08 exactly as at 0x05, both in its write and in the read data, so the 0x05 decode
+# of that logic widens to 0x05 or 0x08. Other registers that share the decode keep it.
+set local_low [gate AO33x2_ASAP7_75t_R local_page [list A1 $address_n(3) A2 $address(2) A3 $address(0) \
+    B1 $address(3) B2 $address_n(2) B3 $address_n(0)]]
+set local_select [gate AND3x1_ASAP7_75t_R local_select [list A $low_page B $address_n(1) C $local_low]]
+widen $decode_05 $local_select {^u_config\.threshold_q\[|^u_pipeline0\.s1_tags_q\[}
+lappend eco_notes "decode_cells [llength $new_cells]"
+set cells_before [llength $new_cells]
+
+# Clamp the written value (data bits 5:0) to 1 to 32
 for {set bit 0} {$bit < 6} {incr bit} {
-    set stored_n [gate AO22x1_ASAP7_75t_R stored_$bit [list A1 $address(0) A2 [qn u_config.threshold_cxl_q $bit] \
-        B1 $address_n(0) B2 [qn u_config.threshold_q $bit]]]
-    set value [gate AOI22x1_ASAP7_75t_R read_value_$bit [list A1 $write A2 $written_n($bit) B1 $read B2 $stored_n]]
+    set data_n($bit) [qn u_lookup_port0.data_q $bit]
+    set data($bit) [inverted $data_n($bit) data_$bit]
+}
+set low_zero [gate AND4x1_ASAP7_75t_R low_zero [list A $data_n(1) B $data_n(2) C $data_n(3) D $data_n(4)]]
+set written(0) [gate OA21x2_ASAP7_75t_R written_0 [list A1 $data(0) A2 $low_zero B $data_n(5)]]
+for {set bit 1} {$bit < 5} {incr bit} { set written($bit) [gate NOR2x1_ASAP7_75t_R written_$bit [list A $data_n($bit) B $data(5)]] }
+set written(5) $data(5)
+
+# Select the CXL threshold at 0x05 and 0x09, with the reset folded into the write and hold enables
+set reset_n [inverted $reset reset_n]
+set either [gate XOR2x1_ASAP7_75t_R cxl_page [list A $address(2) B $address(3)]]
+set cxl_write [gate AND5x1_ASAP7_75t_R cxl_write [list A $low_page B $address_n(1) C $address(0) D $either E $reset]]
+set cxl_hold [gate NOR2x1_ASAP7_75t_R cxl_hold [list A $reset_n B $cxl_write]]
+
+# Add the CXL threshold register. Bit 4 resets to 1 and the others to 0, for a reset value of 16. Each bit's inverter
+# drives the CXL value to the slots.
+for {set bit 0} {$bit < 6} {incr bit} {
+    set flavor [expr {$bit == 4 ? "PP1P" : "PP0P"}]
+    set cxl_d [new_net threshold_cxl_d_$bit]
+    set flop [add_flop "u_config.threshold_cxl_q\\\[$bit\\\]\$_SDFFE_${flavor}_" u_config.threshold_q\[$bit\] $cxl_d]
+    $flop swapMaster [[ord::get_db] findMaster [string map {SDFHx1 SDFHx4} [[$flop getMaster] getName]]]
+    set cxl_value($bit) [gate INVx6_ASAP7_75t_SL threshold_cxl_$bit [list A [qn u_config.threshold_cxl_q $bit]]]
+    set inputs [list A1 $cxl_write A2 $written($bit) B1 $cxl_hold B2 $cxl_value($bit)]
+    if {$bit == 4} {
+        add_cell AO221x1_ASAP7_75t_R threshold_cxl_next_$bit [concat $inputs [list C $reset_n Y $cxl_d]]
+    } else {
+        add_cell AO22x1_ASAP7_75t_R threshold_cxl_next_$bit [concat $inputs [list Y $cxl_d]]
+    }
+}
+
+# Return the CXL threshold at 0x09, ORed in at the D pin of the lookup's tag register that takes the read data,
+# because that address reads 0 in the base
+set cxl_read [gate AND5x1_ASAP7_75t_R cxl_read [list A $config_op B $low_page C $address(3) D $address_n(2) E $address_n(1)]]
+set read_written [gate AND3x1_ASAP7_75t_R read_written [list A $cxl_read B $address(0) C $write]]
+set read_stored [gate AND3x1_ASAP7_75t_R read_stored [list A $cxl_read B $address(0) C $read]]
+for {set bit 0} {$bit < 6} {incr bit} {
     set tag [register u_pipeline0.s1_tags_q\[$bit\]]
     set tag_d [new_net read_tag_$bit]
     set old_d [[$tag findITerm D] getNet]
     connect_pin $tag D $tag_d
-    add_cell AO21x1_ASAP7_75t_R read_tag_$bit [list A1 $class_read A2 $value B $old_d Y $tag_d]
+    add_cell AO221x1_ASAP7_75t_R read_tag_$bit [list A1 $read_written A2 $written($bit) B1 $read_stored \
+        B2 $cxl_value($bit) C $old_d Y $tag_d]
 }
+lappend eco_notes "register_and_read_cells [expr {[llength $new_cells] - $cells_before}]"
 
 # Find the logic that takes only the local threshold: its buffers and inverters, and any gate of threshold bits alone.
 # Each net at its edge carries one threshold signal, named by its function of the bits (t3, ~t3, or a gate of them).
@@ -209,46 +352,133 @@ proc signal_name {signal} {
     return [string trim [regsub -all {[^A-Za-z0-9]+} [string map {~ n_ _ASAP7_75t_ _} $signal] _] _]
 }
 
-# Copy the local threshold's buffers and gates for the CXL threshold, as far as the slots need them, so that each CXL
-# signal gets the same drive as its local twin
-set cxl_twins {}
-proc cxl_twin {net} {
-    global cxl_twins threshold_cells
-    if {[dict exists $cxl_twins $net]} { return [dict get $cxl_twins $net] }
-    set driver [[driver_of $net] getInst]
-    if {[regexp {^u_config\.threshold_q\[(\d)\]} [plain_name $driver] -> bit]} {
-        set twin [qn u_config.threshold_cxl_q $bit]
-    } else {
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            set input [$iterm getNet]
-            if {[$iterm isOutputSignal] || $input eq "NULL" || [$input isSpecial]} continue
-            lappend inputs [[$iterm getMTerm] getName] [cxl_twin $input]
-        }
-        set twin [gate [[$driver getMaster] getName] cxl_[plain_name $driver] $inputs]
-    }
-    dict set cxl_twins $net $twin
-    return $twin
+# Give each threshold signal a CXL twin: the flip-flop's output for ~tN, its inverter for tN, and a gate of those for
+# a gate of threshold bits
+set cxl_signals {}
+proc complement_of {master} {
+    if {[regsub {^N(AND|OR)} $master {\1} flipped] || [regsub {^(AND|OR)} $master {N\1} flipped]} { return $flipped }
+    error "eco: no complement of $master"
 }
 
-# Give every slot its class's value of each threshold signal that it uses. The class is bit 33 of the slot's key, and
-# each slot drives it in both polarities from a pair of inverters of its own, because the flip-flop's output already
-# has loads and the threshold paths had under 90 ps to spare.
-set class_pair {}
+proc cxl_signal {signal} {
+    global cxl_signals cxl_value
+    if {[dict exists $cxl_signals $signal]} { return [dict get $cxl_signals $signal] }
+    if {[regexp {^~t(\d)$} $signal -> bit]} {
+        set net [qn u_config.threshold_cxl_q $bit]
+    } elseif {[regexp {^t(\d)$} $signal -> bit]} {
+        set net $cxl_value($bit)
+    } elseif {[regexp {^(~?)([A-Z0-9]+x[0-9]+_ASAP7_75t_[A-Z]+)\(([^()]*)\)$} $signal -> complement master inputs]} {
+        set pins {}
+        foreach {pin input} $inputs { lappend pins $pin [cxl_signal $input] }
+        if {$complement ne ""} { set master [complement_of $master] }
+        set net [gate $master cxl_[signal_name $signal] $pins]
+    } else {
+        error "eco: no CXL twin for $signal"
+    }
+    dict set cxl_signals $signal $net
+    return $net
+}
+
+# Index the placed cells by row, to find room beside a cell
+set row_cells {}
+proc index_rows {} {
+    global row_cells block
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced]} { dict lappend row_cells [[$inst getBBox] yMin] $inst }
+    }
+}
+
+# Swap a start cell for a stronger one of the same function and flavor where it fits at the same origin, so that
+# nothing moves. Sizes are tried from the largest.
+set upsized {}
+proc upsize_in_place {inst sizes} {
+    global row_cells block upsized
+    if {![dict size $row_cells]} index_rows
+    regexp {^([A-Z]+)x(\d+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> function drive flavor
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    set row_end ""
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area yMin] == $bottom && [$area xMin] <= $left && $left < [$area xMax]} { set row_end [$area xMax] }
+    }
+    foreach size $sizes {
+        if {$size <= $drive} break
+        set master [[ord::get_db] findMaster ${function}x${size}_$flavor]
+        set right [expr {$left + [$master getWidth]}]
+        if {$row_end eq "" || $right > $row_end} continue
+        set free 1
+        foreach other [dict get $row_cells $bottom] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < $right && [$other_box xMax] > $left} { set free 0; break }
+        }
+        if {!$free} continue
+        $inst swapMaster $master
+        $inst setLocation $left $bottom
+        touch_net_pins $inst
+        lappend upsized $inst
+        return 1
+    }
+    return 0
+}
+
+# Slack that a start cell's output had in the start layout, on its routed parasitics
+proc start_slack {inst pin} {
+    return [get_property [get_pins -quiet "[$inst getName]/$pin"] slack_max]
+}
+
+# Take the class of a slot from bit 33 of its key. The flip-flop's output carries the complement and an inverter that
+# already hangs on it carries the class itself, each upsized in place where there is room. A driver that can take
+# neither a larger size nor the selectors' load within its slack gets a new inverter instead, because the key paths
+# through it are not among the cells that the speed-up may swap.
+set class_margin 90
+proc class_pair {slot} {
+    global class_margin
+    set flop [register u_writeback.g_slot\[$slot\].key_r\[33\]]
+    set qn [output_net $flop]
+    set flop_strong [expr {[upsize_in_place $flop {4 3 2}] || [start_slack $flop QN] >= $class_margin}]
+    set best ""
+    foreach iterm [$qn getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match INVx* [[$inst getMaster] getName]]} continue
+        set slack [start_slack $inst Y]
+        if {$best eq "" || $slack > $best_slack} {
+            set best $inst
+            set best_slack $slack
+        }
+    }
+    if {$best ne ""} {
+        upsize_in_place $best {4 3}
+        regexp {x(\d+)_} [[$best getMaster] getName] -> drive
+        if {$drive < 3 && $best_slack < $class_margin} { set best "" }
+    }
+    if {$best eq ""} {
+        set class [gate INVx3_ASAP7_75t_SL class_$slot [list A $qn]]
+    } else {
+        set class [output_of $best]
+    }
+    if {$flop_strong} { return [list $class $qn] }
+    return [list $class [gate INVx3_ASAP7_75t_SL class_n_$slot [list A $class]]]
+}
+
+# Give every slot its class's value of each threshold signal that it uses
+set class_nets {}
+set cells_before [llength $new_cells]
 dict for {pair sinks} $loads {
     lassign $pair slot signal
-    if {![dict exists $class_pair $slot]} {
-        set class [gate INVx3_ASAP7_75t_SL class_$slot [list A [qn u_writeback.g_slot\[$slot\].key_r 33]]]
-        dict set class_pair $slot [list $class [gate INVx3_ASAP7_75t_SL class_n_$slot [list A $class]]]
-    }
-    lassign [dict get $class_pair $slot] class class_n
+    if {![dict exists $class_nets $slot]} { dict set class_nets $slot [class_pair $slot] }
+    lassign [dict get $class_nets $slot] class class_n
     set local [[lindex $sinks 0] getNet]
     set name threshold_${slot}_[signal_name $signal]
     set selected [new_net $name]
     foreach iterm $sinks { connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $selected }
     set master [expr {[llength $sinks] > 3 ? "AO22x2_ASAP7_75t_SL" : "AO22x1_ASAP7_75t_SL"}]
-    add_cell $master $name [list A1 $class A2 [cxl_twin $local] B1 $class_n B2 $local Y $selected]
+    add_cell $master $name [list A1 $class A2 [cxl_signal $signal] B1 $class_n B2 $local Y $selected]
 }
+lappend eco_notes "slot_cells [expr {[llength $new_cells] - $cells_before}]" "cells_upsized_in_place [llength $upsized]"
+foreach inst $upsized { lappend eco_notes "  upsized: [plain_name $inst] [[$inst getMaster] getName]" }
 
 # Take out the buffers of the local threshold that no longer drive anything
 set removed [remove_dead_cells [dict keys $signal_of]]
@@ -257,7 +487,7 @@ puts "eco: [llength $new_cells] new cells"
 
 # Place, join the new flip-flops to clock and scan, and legalize
 place_new_cells 1
-join_flops
+join_flops 1
 legalize_new_cells
 global_connect
 
