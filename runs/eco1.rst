@@ -1,0 +1,111 @@
+ECO 1: the watermark rule
+=========================
+
+Revision ``eco1`` adds the watermark rule of the specification's revision
+section to the selectors. ``eco/eco1.patch`` changes the RTL, the reference
+model and the bench, and ``flow/eco1.tcl`` makes the change on the routed
+base by query. The run below is ``make signoff-eco1 SIGNOFF_FLAGS=--record``
+in the working tree of commit 41d1951 plus the sign-off configuration of
+commit ba5ed6f, on the base layout of the ``closure`` run.
+
+The change
+----------
+
+The patch adds three flip-flops to each pipeline and selector (``s1_above_q``
+and ``s2_above_q`` in the pipelines, ``s3_above_q`` in the selectors), turns
+off the protect mask above the watermark, and sets a matched dirty way's
+registered partial cost to 0. The stage inserts exactly those functions at
+the registers' pins: one 7-bit comparison of the level in use with
+``wq_high`` for both pipelines, a gate on each pipeline's
+``s2_chance_enable_q`` output, and a gate on each of the 96
+``s3_partial_cost_q`` outputs, so the ranking logic behind them is unchanged.
+Each new flip-flop takes the clock leaf of the nearest flip-flop of its stage
+and is stitched ahead of it in its chain (chains 1, 8 and 10 grow to 483 and
+chain 12 to 485). The start cells stay locked while the new cells are
+legalized, and only the changed nets are routed again.
+
+The sign-off's frozen check counted, against the base:
+
+.. code-block:: text
+
+   cells_added=150 cells_removed=0 cells_resized=158 cells_moved=0 nets_rerouted=334
+
+The resized cells are threshold-flavor swaps to SLVT on the late paths through
+the changed logic, which keep their footprint and wiring.
+
+Results against the start
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base (closure run)
+     - eco1
+   * - SIGNOFF
+     - PASS
+     - PASS (30 checks pass; not applicable: antenna, rebuilt, levels, record)
+   * - Cells added plus moved (goal at most 300)
+     - not applicable
+     - 150
+   * - Setup slack, ``func``, SS / TT / FF
+     - +32.6 / +199.6 / +261.2 ps
+     - +32.6 / +199.7 / +260.9 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +26.9 / +19.0 / +12.1 ps
+     - +26.5 / +19.3 / +12.0 ps
+   * - Static drop, VDD / VSS
+     - 0.755% / 0.648%
+     - 0.755% / 0.648%
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Placed cells
+     - 50,334
+     - 50,484
+   * - Skew and insertion (own check)
+     - 22.7 ps, 222.9 ps
+     - 22.7 ps, 223.0 ps
+   * - Power on the workload (TT)
+     - 81.9 mW
+     - 82.0 mW
+
+The frozen check held pins, pin order, outline and clock tree to the base,
+with only the six new flip-flops excepted, and the project's own check held
+every macro place and supply shape to the base's (12 macros, 44,942 shapes).
+The revision's final netlist was proved equal to its RTL by the equivalence
+checker (exit 0, about 30 s) and by the sign-off's ``equiv`` and ``rtl``.
+The scan shift passed through all 17 chains with the new lengths, and the
+four-state run passed on the revision's RTL.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+           note: clock_tree: frozen.except allows 6 changes
+   PASS  goals        5 of 5 items passed
+   PASS  faults       1 of 1 items passed
+   SIGNOFF PASS vsu-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS check eco: every macro place and every supply shape equals the start's (12 macros, 44942 shapes)
+
+Bench
+-----
+
+The bench of the revision runs every base run and a new ``watermark`` run:
+the level at and one above ``wq_high``, ``wq_high`` at 127 and 0, a dirty
+CXL way with its chance bit above and below the watermark, a matched dirty
+way against clean ways of age 6 and 7 (local, CXL with ``W`` 4 and 0), ties
+at cost 0, a batch that closes at edge *a+2*, at *a+3* or reopens by a line
+conflict at *a+2*, enable bits 2 and 3 clear, the level rising through the
+watermark with a status read at every edge, and ``fm_rst_n`` from above it.
+The sign-off allows 12 runs, so two short base runs share one entry
+(``+test=epoch,occupancy``), the second starting after a core reset. Two
+model faults came to light and were fixed in the model: a lookup accepted
+just before a level change was checked against the new level, and the
+line-order check took a local and a CXL line at one address as one line.
+Coverage is 100% of lines and branches, and 30 of 30 and 20 of 20 mutants
+are caught. A second draw of mutants (``--seed 7``) caught only 18 of 30 and
+12 of 20, every survivor in base logic, which this revision's bench does not
+change.
+
+The picture (``runs/eco1.png``) shows the macros and the cells that the
+stage added or resized, beside the two selectors.
