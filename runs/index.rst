@@ -90,6 +90,26 @@ follows the table.
      - 0
      - 7,207
      - 50,334 placed
+   * - eco1
+     - ba5ed6f
+     - ECO 1 on the closure layout, sign-off, whole
+     - +33
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,222
+     - 50,484 placed (150 added, 0 moved)
+   * - eco2
+     - 0760a83
+     - ECO 2 on the eco1 layout, sign-off, whole
+     - +17
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,260
+     - 50,758 placed (274 added, 0 moved)
 
 Records
 -------
@@ -103,6 +123,8 @@ Records
    release-1
    release-2
    closure
+   eco1
+   eco2
    own-checks
    handoff-sdc
    eco-room
