@@ -31,8 +31,8 @@ one, and its abstract equals the base's.
        0x07), dirty CXL lines lose their second chance and a dirty way
        that joins an open batch costs 0, so decisions differ from ``base``
        whenever the level in use exceeds ``wq_high``
-     - Six flip-flops join existing scan chains, so the lengths of four
-       chains grow by one or two (see Test). Timing models differ slightly
+     - Six flip-flops join existing scan chains, so four chains grow by one
+       to three (see Test). Timing models differ slightly
    * - ``eco2``
      - ``eco1``, and 0x08 and 0x09 become the local and CXL drain
        thresholds (reset 16). A write to 0x05 sets both, and a read of 0x05
@@ -171,7 +171,9 @@ Test
 ----
 
 The block has 17 scan chains: chains 0 to 15 on ``core_clk`` with about 483
-flip-flops each, and chain 16 on ``fm_clk``. The scan flip-flops have only
+flip-flops each, and chain 16 on ``fm_clk``. In ``base`` the core chains hold
+482 or 483 flip-flops, in ``eco1`` 482 to 485, and in ``eco2`` 483 to 485;
+the hand-off netlist of each revision gives the order. The scan flip-flops have only
 an inverted output, so a chain of odd length inverts the shifted data. The
 reset synchronizers' flip-flops are not in any chain. Hold ``scan_en`` at 0
 in functional mode. It also enables every clock gate during shift.
