@@ -105,13 +105,12 @@ endef
 $(FINAL)/$(DESIGN_NAME).gds: $(call hashes,flow/stream.py $(FINAL)/$(DESIGN_NAME).def)
 	$(call stream,$(FINAL)/$(DESIGN_NAME).def,$(LOGS))
 
-# Pictures of the placements, and a coarser one of the routed design that stays under 300 kB. A revision's picture
-# gives its log folder ($(5)) and the list of cells to mark ($(6)).
+# Pictures of the placements, and a coarser one of the routed design that stays under 300 kB
 define picture
 	@echo "== picture $(1)"
 	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(2) IMAGE_FILE=$(3) RESOLUTION=$(4) \
-	    $(if $(6),MARK_FILE=$(6)) timeout $(CHECK_TIMEOUT) openroad -no_splash -exit flow/picture.tcl \
-	    > $(or $(5),$(LOGS))/picture_$(1).log 2>&1 || { tail -20 $(or $(5),$(LOGS))/picture_$(1).log; exit 1; }
+	    timeout $(CHECK_TIMEOUT) openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_$(1).log 2>&1 \
+	    || { tail -20 $(LOGS)/picture_$(1).log; exit 1; }
 	@test -s $(3)
 endef
 
@@ -122,15 +121,20 @@ $(FINAL)/$(DESIGN_NAME).png: $(call hashes,flow/picture.tcl $(FINAL)/$(DESIGN_NA
 	$(call picture,routed,$(FINAL)/$(DESIGN_NAME).def,$@,0.4)
 	@size=$$(stat -c %s $@); echo "   $@ is $$((size / 1024)) kB"; test $$size -lt 307200
 
-# The README's picture of the floorplan from the routed DEF: cells coloured by unit, the macros named and the clock
-# trunk. The GUI draws it off screen, and its colours are cut to 64 to keep the file small.
+# The README's picture of the floorplan from the routed DEF $(1) into $(2), with its log in $(3): cells coloured by
+# unit, the macros named and the clock trunk, or with the list of cells $(4) only those cells. The GUI draws it off
+# screen, and its colours are cut to 64 to keep the file small.
+define floorplan_picture
+	@echo "== picture floorplan of $(1)"
+	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(1) IMAGE_FILE=$(2).full.png RESOLUTION=0.2 \
+	    $(if $(4),MARK_FILE=$(4)) timeout $(CHECK_TIMEOUT) openroad -gui -no_splash -exit flow/floorplan_picture.tcl \
+	    > $(3)/picture_floorplan.log 2>&1 || { tail -20 $(3)/picture_floorplan.log; exit 1; }
+	@convert $(2).full.png +dither -colors 64 $(2) && rm $(2).full.png
+	@size=$$(stat -c %s $(2)); echo "   $(2) is $$((size / 1024)) kB"; test $$size -lt 307200
+endef
+
 $(FINAL)/$(DESIGN_NAME)_floorplan.png: $(call hashes,flow/floorplan_picture.tcl $(FINAL)/$(DESIGN_NAME).def)
-	@echo "== picture floorplan"
-	@env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(FINAL)/$(DESIGN_NAME).def IMAGE_FILE=$@.full.png \
-	    RESOLUTION=0.2 timeout $(CHECK_TIMEOUT) openroad -gui -no_splash -exit flow/floorplan_picture.tcl \
-	    > $(LOGS)/picture_floorplan.log 2>&1 || { tail -20 $(LOGS)/picture_floorplan.log; exit 1; }
-	@convert $@.full.png +dither -colors 64 $@ && rm $@.full.png
-	@size=$$(stat -c %s $@); echo "   $@ is $$((size / 1024)) kB"; test $$size -lt 307200
+	$(call floorplan_picture,$(FINAL)/$(DESIGN_NAME).def,$@,$(LOGS))
 
 .PHONY: picture
 picture: $(FINAL)/$(DESIGN_NAME)_floorplan.png
@@ -183,10 +187,12 @@ REVISION_GDS := $(foreach revision,eco1 eco2,build/$(revision)/flow/final/$(DESI
 $(REVISION_GDS): build/%/flow/final/$(DESIGN_NAME).gds: $(call hashes,flow/stream.py build/%/flow/final/$(DESIGN_NAME).def)
 	$(call stream,build/$*/flow/final/$(DESIGN_NAME).def,build/$*/flow/logs)
 
-# A revision's picture shows the macros and the cells that its ECO added, resized or moved
+# A revision's picture shows the macros, the units' names, the clock trunk and the cells that its ECO added, resized
+# or moved
 REVISION_PICTURES := $(foreach revision,eco1 eco2,build/$(revision)/flow/final/$(DESIGN_NAME).png)
-$(REVISION_PICTURES): build/%/flow/final/$(DESIGN_NAME).png: $(call hashes,flow/picture.tcl build/%/flow/final/$(DESIGN_NAME).def)
-	$(call picture,changes,build/$*/flow/final/$(DESIGN_NAME).def,$@,0.2,build/$*/flow/logs,build/$*/flow/reports/eco_cells.txt)
+$(REVISION_PICTURES): build/%/flow/final/$(DESIGN_NAME).png: \
+    $(call hashes,flow/floorplan_picture.tcl build/%/flow/final/$(DESIGN_NAME).def build/%/flow/reports/eco_cells.txt)
+	$(call floorplan_picture,build/$*/flow/final/$(DESIGN_NAME).def,$@,build/$*/flow/logs,build/$*/flow/reports/eco_cells.txt)
 
 eco1 eco2: %: build/%/flow/synth/$(DESIGN_NAME).v build/%/flow/final/$(DESIGN_NAME).gds build/%/flow/final/$(DESIGN_NAME).png
 

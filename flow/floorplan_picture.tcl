@@ -27,23 +27,33 @@ foreach net [$block getNets] {
 }
 puts "picture: kept the wires of $kept trunk nets"
 
-# Colour the cells by unit
-set units {
-    0 {u_lookup_port* u_config.* u_queue_status.* u_core_reset_sync.* u_fm_reset_sync.*}
-    2 {u_state_buffer.*}
-    3 {u_row_match.*}
-    4 {u_selector*}
-    5 {u_writeback.*}
-    6 {u_sampler.*}
-    7 {u_pipeline*}
-}
-foreach {group patterns} $units {
-    foreach pattern $patterns { puts "picture: [select -type Inst -name $pattern -highlight $group] cells of $pattern" }
-}
+# Colour the cells by unit. A revision's picture colours only the cells that its change added or resized, with
+# brackets escaped since the names are taken as patterns.
+if {[info exists ::env(MARK_FILE)]} {
+    set stream [open $::env(MARK_FILE)]
+    set marked [split [string trim [read $stream]] \n]
+    close $stream
+    set found 0
+    foreach name $marked { incr found [select -type Inst -name [string map {[ \\[ ] \\]} $name] -highlight 4] }
+    puts "picture: marked $found of [llength $marked] changed cells"
+} else {
+    set units {
+        0 {u_lookup_port* u_config.* u_queue_status.* u_core_reset_sync.* u_fm_reset_sync.*}
+        2 {u_state_buffer.*}
+        3 {u_row_match.*}
+        4 {u_selector*}
+        5 {u_writeback.*}
+        6 {u_sampler.*}
+        7 {u_pipeline*}
+    }
+    foreach {group patterns} $units {
+        foreach pattern $patterns { puts "picture: [select -type Inst -name $pattern -highlight $group] cells of $pattern" }
+    }
 
-# Mark the trunk's buffers and nets in the selection's yellow, which no unit takes
-foreach pattern {clock_branch clkbuf_0_core_clk clkbuf_?_*clock_branches*} { select -type Inst -name $pattern }
-foreach pattern {core_clk clock_branches clknet_0_core_clk clknet_?_*clock_branches*} { select -type Net -name $pattern }
+    # Mark the trunk's buffers and nets in the selection's yellow, which no unit takes
+    foreach pattern {clock_branch clkbuf_0_core_clk clkbuf_?_*clock_branches*} { select -type Inst -name $pattern }
+    foreach pattern {core_clk clock_branches clknet_0_core_clk clknet_?_*clock_branches*} { select -type Net -name $pattern }
+}
 
 # Show the cell outlines, the macros and the trunk's layers, without fill, taps, pin shapes or the cells' own metal
 gui::set_display_controls "Layers/*" visible false

@@ -11,19 +11,4 @@ read_def $::env(DEF_FILE)
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} { foreach wire [$net getSWires] { odb::dbSWire_destroy $wire } }
 }
-
-# Show only the macros and the cells that a revision added, resized or moved. The renderer without a window draws no
-# highlight, and at this scale the other cells and the signal wires would hide them.
-if {[info exists ::env(MARK_FILE)]} {
-    set block [ord::get_db_block]
-    set stream [open $::env(MARK_FILE)]
-    set marked [lsort [split [string trim [read $stream]] \n]]
-    close $stream
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    foreach inst [$block getInsts] {
-        if {![$inst isBlock] && [lsearch -exact -sorted $marked [$inst getName]] < 0} { odb::dbInst_destroy $inst }
-    }
-}
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE_FILE)

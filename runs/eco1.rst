@@ -107,5 +107,7 @@ are caught. A second draw of mutants (``--seed 7``) caught only 18 of 30 and
 12 of 20, every survivor in base logic, which this revision's bench does not
 change.
 
-The picture (``runs/eco1.png``) shows the macros and the cells that the
-stage added or resized, beside the two selectors.
+The picture (``runs/eco1.png``, drawn by ``flow/floorplan_picture.tcl`` from
+the revision's final DEF) shows in orange the cells that the stage added or
+resized, beside the two selectors and the pipelines' S1 and S2 registers,
+with the banks, the units' names and the clock trunk.

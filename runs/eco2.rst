@@ -143,6 +143,11 @@ the every-slot rounds and close-timing checks were added for them, and
 coverage is now 100% of lines and branches with 30 of 30 and 20 of 20
 mutants caught.
 
+The picture (``runs/eco2.png``, drawn by ``flow/floorplan_picture.tcl`` from
+the revision's final DEF) shows in orange the cells that the stage added or
+resized: the slots' selectors in the writeback's table, the CXL register and
+its logic beside the configuration registers, and the upsized drivers.
+
 Weak points: the setup margin at SS is 16.6 ps, and the rule that chooses
 between upsizing a slot's class driver and a new inverter (90 ps of start
 slack) was set from these runs, so another start layout may need a few more
