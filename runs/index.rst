@@ -110,6 +110,16 @@ follows the table.
      - 0
      - 7,260
      - 50,758 placed (274 added, 0 moved)
+   * - release-1.0
+     - 1dffae0
+     - sign-off, whole, base, eco1 and eco2, with the release bars, from a clean clone
+     - +33, +33, +17
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,207, 7,222, 7,260
+     - 50,334, 50,484, 50,758 placed
 
 Records
 -------
@@ -125,6 +135,7 @@ Records
    closure
    eco1
    eco2
+   release-1.0
    own-checks
    handoff-sdc
    eco-room
