@@ -4,9 +4,9 @@ Faults in the own checks
 The project's own checks had only been seen to pass. Each now fails on at
 least one planted fault, which the sign-off's ``faults`` check plants in a
 copy of the project and its build. An entry either applies a patch from
-``tests/faults`` or damages a built file, and the check must pass on a clean
+``tests/cases/faults`` or damages a built file, and the check must pass on a clean
 copy, fail on the damaged one and print the expected line. A database is
-damaged in place by a script in ``tests/faults``, which ``faults.mk`` there
+damaged in place by a script in ``tests/cases/faults``, which ``faults.mk`` there
 runs in the layout tool, and a hand-off view is edited as text. Only
 ``shift.sdc`` is patched, because ``func.sdc`` is an input of every layout
 stage and a change to it would rebuild the layout.

@@ -25,6 +25,6 @@ max = 300
 # The project's own check of what [frozen] does not name, seen to fail on a bank turned in the revision
 [[fault]]
 name = "turned_bank_in_revision"
-build = "make -s -f Makefile -f tests/faults/faults.mk plant FAULT=rotate_state_bank DB=build/eco1/flow/final/vsu.odb"
+build = "make -s -f Makefile -f tests/cases/faults/faults.mk plant FAULT=rotate_state_bank DB=build/eco1/flow/final/vsu.odb"
 command = "make check-eco1"
 says = "FAIL check eco: macros or supply shapes differ from the start"
