@@ -260,7 +260,7 @@ stored and returned.
      - ``id``
      - 63:0
      - see text
-     - Read only: 0x5653_5531 in bits 63:32, ``NUM_BATCHES`` in bits 15:8, 1 in bits 7:0
+     - Read only: 0x5653_5531 in bits 63:32, ``NUM_BATCHES`` in bits 15:8, the revision in bits 7:0 (1 in ``base``)
    * - 0x01
      - ``enable``
      - 3:0
@@ -586,11 +586,29 @@ Revisions
 
 Everything above describes revision ``base``. Revision ``eco1`` adds the
 watermark rule, and revision ``eco2`` adds per-class drain thresholds to
-``eco1``. No port, word layout, latency or reset changes in either revision,
-and the ``id`` register reads the same in all three. Software can tell
-``eco2`` from the others by reading ``threshold_cxl`` (1 to 32), since the
-reserved address reads 0. Nothing at the ports tells ``eco1`` from ``base``
-except its decisions.
+``eco1``. No port, word layout, latency or reset changes in either revision.
+Bits 7:0 of ``id`` tell the revisions apart, and the rest of ``id`` is the
+same in all three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Revision
+     - ``id`` bits 7:0
+     - Adds
+   * - ``base``
+     - 0x01
+     - 
+   * - ``eco1``
+     - 0x02
+     - Watermark rule
+   * - ``eco2``
+     - 0x03
+     - Watermark rule and per-class drain thresholds
+
+Reading ``id`` is the only way for software to know whether the watermark
+rule acts.
 
 Watermark rule (eco1)
 ~~~~~~~~~~~~~~~~~~~~~

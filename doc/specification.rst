@@ -379,7 +379,9 @@ The unit ships in three revisions. ``base`` is the design described above.
 adds per-class drain thresholds to ``eco1``. Each revision is made on the
 routed database of the one before it, so the RTL of ``base`` stays frozen and
 each change is a patch applied to a copy. The interface guide gives the rules
-of each revision at the ports and registers.
+of each revision at the ports and registers. Each revision also sets its own
+number in bits 7:0 of the ``id`` register, which changes a few gates in the
+read path of the configuration registers and is counted in its budget.
 
 Watermark rule (eco1)
 ~~~~~~~~~~~~~~~~~~~~~
