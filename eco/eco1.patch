@@ -79,6 +79,19 @@ index 453b2e6..9e4359e 100644
      .s3_match         (s3_match1),
      .s4_valid         (s4_valid[1]),
      .s4_way           (s4_way[5:3]),
+diff --git a/rtl/vsu_config.sv b/rtl/vsu_config.sv
+index 8d8e5e1..053662b 100644
+--- a/rtl/vsu_config.sv
++++ b/rtl/vsu_config.sv
+@@ -40,7 +40,7 @@ module vsu_config #(
+   localparam logic [7:0] ADDR_STATUS    = 8'h0A;
+   localparam logic [7:0] ADDR_REFUSED   = 8'h0B;
+ 
+-  localparam logic [63:0] ID_VALUE = {32'h5653_5531, 16'h0000, 8'(NUM_BATCHES), 8'h01};
++  localparam logic [63:0] ID_VALUE = {32'h5653_5531, 16'h0000, 8'(NUM_BATCHES), 8'h02};
+ 
+   logic write;
+ 
 diff --git a/rtl/vsu_pipeline.sv b/rtl/vsu_pipeline.sv
 index 0312a2d..2c9b73a 100644
 --- a/rtl/vsu_pipeline.sv

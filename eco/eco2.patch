@@ -56,7 +56,7 @@ index 9e4359e..46c78db 100644
      .alloc_valid0  (alloc_valid0),
      .alloc_line0   (alloc_line0),
 diff --git a/rtl/vsu_config.sv b/rtl/vsu_config.sv
-index 8d8e5e1..a9a9998 100644
+index 053662b..7043c89 100644
 --- a/rtl/vsu_config.sv
 +++ b/rtl/vsu_config.sv
 @@ -15,7 +15,8 @@ module vsu_config #(
@@ -69,7 +69,7 @@ index 8d8e5e1..a9a9998 100644
    output logic [15:0] cfg_age_limit,
    output logic [6:0]  cfg_wq_high,
    output logic        bounds_write,
-@@ -37,6 +38,8 @@ module vsu_config #(
+@@ -37,10 +38,12 @@ module vsu_config #(
    localparam logic [7:0] ADDR_THRESHOLD = 8'h05;
    localparam logic [7:0] ADDR_AGE_LIMIT = 8'h06;
    localparam logic [7:0] ADDR_WQ_HIGH   = 8'h07;
@@ -77,6 +77,11 @@ index 8d8e5e1..a9a9998 100644
 +  localparam logic [7:0] ADDR_THRESHOLD_CXL   = 8'h09;
    localparam logic [7:0] ADDR_STATUS    = 8'h0A;
    localparam logic [7:0] ADDR_REFUSED   = 8'h0B;
+ 
+-  localparam logic [63:0] ID_VALUE = {32'h5653_5531, 16'h0000, 8'(NUM_BATCHES), 8'h02};
++  localparam logic [63:0] ID_VALUE = {32'h5653_5531, 16'h0000, 8'(NUM_BATCHES), 8'h03};
+ 
+   logic write;
  
 @@ -77,13 +80,14 @@ module vsu_config #(
    logic [15:0] epoch_q;
