@@ -269,6 +269,7 @@ signoff:
 signoff-base: route
 	@rm -f $(LOGS)/signoff_failed.txt
 	@$(MAKE) --no-print-directory handoff-base || echo handoff >> $(LOGS)/signoff_failed.txt
+	@$(MAKE) --no-print-directory check-top-vias || echo check-top-vias >> $(LOGS)/signoff_failed.txt
 	@echo "== sign-off, reports in $(SIGNOFF_OUT)"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    || echo sign-off >> $(LOGS)/signoff_failed.txt
@@ -282,12 +283,15 @@ signoff-base: route
 	@if [ -s $(LOGS)/signoff_failed.txt ]; then echo "signoff: base failed: $$(sort -u $(LOGS)/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every step of base passed"
 
-# Sign-off of a revision, then the project's checks of its routed design and clock tree, the scan shift through its
-# netlist with the new chain lengths, the four-state run of its RTL, its equivalence with its RTL and its frozen
-# macros and supply shapes
+# Hand-off views of a revision, read back, and sign-off of the revision, then the project's checks of its routed
+# design and clock tree, the scan shift through its netlist with the new chain lengths, the four-state run of its RTL,
+# its equivalence with its RTL and its frozen macros and supply shapes
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 signoff-eco1 signoff-eco2: signoff-%: %
 	@rm -f build/$*/flow/logs/signoff_failed.txt
+	@$(MAKE) --no-print-directory handoff-$* || echo handoff >> build/$*/flow/logs/signoff_failed.txt
+	@$(MAKE) --no-print-directory check-top-vias TOP_LEF=build/$*/flow/handoff/$(DESIGN_NAME).lef \
+	    || echo check-top-vias >> build/$*/flow/logs/signoff_failed.txt
 	@echo "== sign-off of $*, reports in build/signoff/$(DESIGN_NAME)-$*"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME)_$*.toml -j $(SIGNOFF_THREADS) \
 	    --out build/signoff/$(DESIGN_NAME)-$* $(SIGNOFF_FLAGS) || echo sign-off >> build/$*/flow/logs/signoff_failed.txt
