@@ -344,6 +344,10 @@ endef
 
 HANDOFF_SDC_INPUTS := $(call hashes,flow/handoff_sdc.tcl $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).spef)
 
+# Name every mode's stamp as a target. A stamp that only a pattern rule reaches is taken for an intermediate file, and
+# shift_TT.sdc and shift_FF.sdc were then written again on every call.
+$(call hashes,$(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES)))):
+
 $(HANDOFF)/%_TT.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
 	$(call handoff_constraints,$*,TT)
 
@@ -366,14 +370,28 @@ handoff-eco1 handoff-eco2: handoff-%: %
 	@$(MAKE) --no-print-directory handoff-views FLOW=build/$*/flow \
 	    $(foreach ext,odb def v spef gds,-o build/$*/flow/final/$(DESIGN_NAME).$(ext))
 
+# The abstract and the timing models have a target each as well, so that a planted fault in one of them runs its own
+# check without the constraints' read-backs
+CHECK_ABSTRACT := env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(HANDOFF)/$(DESIGN_NAME).lef NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
+    DEF_FILE=$(FINAL)/$(DESIGN_NAME).def KIT_LEFS="$(STREAM_LEFS)" \
+    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit scripts/check_handoff_lef.tcl
+CHECK_MODELS := env DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILES="$(HANDOFF_MODELS)" NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
+    KIT_LIBS="$(SLOW_LIBS)" timeout $(CHECK_TIMEOUT) sta -threads $(THREADS) -no_splash -exit scripts/check_handoff_liberty.tcl
+
+.PHONY: check-handoff-abstract check-handoff-models
+check-handoff-abstract: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).def
+	@echo "== check hand-off: abstract"
+	@$(CHECK_ABSTRACT)
+
+check-handoff-models: $(HANDOFF_MODELS) $(HANDOFF)/$(DESIGN_NAME).v
+	@echo "== check hand-off: timing models"
+	@$(CHECK_MODELS)
+
 handoff-views: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
 	@echo "== check hand-off: abstract"
-	@env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(HANDOFF)/$(DESIGN_NAME).lef NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
-	    DEF_FILE=$(FINAL)/$(DESIGN_NAME).def KIT_LEFS="$(STREAM_LEFS)" \
-	    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit scripts/check_handoff_lef.tcl
+	@$(CHECK_ABSTRACT)
 	@echo "== check hand-off: timing models"
-	@env DESIGN_NAME=$(DESIGN_NAME) LIBERTY_FILES="$(HANDOFF_MODELS)" NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \
-	    KIT_LIBS="$(SLOW_LIBS)" timeout $(CHECK_TIMEOUT) sta -threads $(THREADS) -no_splash -exit scripts/check_handoff_liberty.tcl
+	@$(CHECK_MODELS)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    echo "== check hand-off: constraints $(mode) at $(corner)"; \
 	    env -i PATH="$$PATH" HOME="$$HOME" DESIGN_NAME=$(DESIGN_NAME) NETLIST_FILE=$(HANDOFF)/$(DESIGN_NAME).v \

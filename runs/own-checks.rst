@@ -1,21 +1,61 @@
 Faults in the own checks
 ========================
 
-The project's own checks had only been seen to pass. Each now fails on at
-least one planted fault, which the sign-off's ``faults`` check plants in a
-copy of the project and its build. An entry either applies a patch from
-``tests/cases/faults`` or damages a built file, and the check must pass on a clean
-copy, fail on the damaged one and print the expected line. A database is
-damaged in place by a script in ``tests/cases/faults``, which ``faults.mk`` there
-runs in the layout tool, and a hand-off view is edited as text. Only
-``shift.sdc`` is patched, because ``func.sdc`` is an input of every layout
-stage and a change to it would rebuild the layout.
+The project's own checks had only been seen to pass. Each item of them now
+fails on a planted fault, except those listed under Not tried. The
+sign-off's ``faults`` check plants every fault in a copy of the project and
+its build, and each check must pass on a clean copy, fail on the damaged one
+and print the expected line.
 
-``signoff run signoff/vsu.toml --only faults -j 4`` ran on a fresh layout
-of commit 42d1244 with these changes. Every fault was caught, 12 of 12, in
-54 s (78 s on the first run). Each fault was first tried by hand on a copy
-of the build with the same check. You can repeat the set with the same
-command after ``make route``.
+A fault is planted in one of three ways:
+
+* A database is damaged in place by a script in ``tests/cases/faults``,
+  which ``faults.mk`` there runs in the layout tool (``make -f Makefile -f
+  tests/cases/faults/faults.mk plant FAULT=NAME DB=FILE``). With
+  ``COPY=FILE`` the script damages a copy instead, which is how each fault
+  was first tried by hand.
+* A hand-off view or the routed netlist is edited as text by
+  ``drop_port.py``, ``damage_view.py`` or ``break_netlist_chain.py``.
+* A patch changes a source file: a constraints file, ``flow/settings.tcl``,
+  the four-state testbench or the RTL.
+
+Where the damaged file is an input of a layout stage (``func.sdc``,
+``flow/settings.tcl`` and the power grid database, which global placement
+reads), the fault's command names the stage outputs that the check reads
+with make's ``-o``. Make then takes them as current, and nothing is rebuilt.
+
+The run
+-------
+
+``signoff run signoff/vsu.toml --only faults -j 2 --out
+build/signoff/faults_final`` ran on the built layout of commit 2fcf220 with
+these changes. Every fault was caught, 29 of 29, in 297 s. Two earlier
+runs of the same set took 289 s and 223 s, with other jobs on the machine
+in each. The 12
+faults before these changes took 825 s in the same command on the same
+build. The first ten were done after 40 s, and the rest went to the two
+hand-off faults, which ran ``make handoff-base`` once on a clean copy and
+twice in each fault. That target reads back all six stand-alone constraints files, and it also
+wrote ``shift_TT.sdc`` and ``shift_FF.sdc`` again on every call. The
+hand-off faults now run only the check of the damaged view
+(``check-handoff-abstract`` or ``check-handoff-models``), and the
+Makefile names the constraints' hash stamps, so the views stay built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults
+     - Before
+     - After
+   * - Entries in ``signoff/vsu.toml``
+     - 12
+     - 29
+   * - Caught
+     - 12 of 12
+     - 29 of 29
+   * - Time of the ``faults`` check at ``-j 2``
+     - 825 s
+     - 297 s
 
 .. list-table::
    :header-rows: 1
@@ -25,52 +65,137 @@ command after ``make route``.
      - Planted fault
      - Line printed
    * - ``check-placed``
+     - every SDFHx1 scan flip-flop in the power grid database swapped to
+       SDFHx2
+     - ``FAIL floorplan_utilization: 46.84% of the frozen core (at most
+       46.5%)``
+   * - ``check-placed``
+     - the die in the power grid database one row (0.27 um) taller
+     - ``FAIL outline: core 115.02 x 184.14 um, die 119.34 x 188.73 um
+       (frozen core 115.02 x 184.14, die 119.34 x 188.46)``
+   * - ``check-placed``
      - ``lk0_valid`` and ``lk1_valid`` swap pins on the west edge
      - ``FAIL pins: 1 faults {lk1_valid is not south of the pin before it}``
    * - ``check-placed``
      - ``u_lookup_port0.ready_q`` moved 1 um below state bank 0
-     - ``FAIL halos: 1 cells or rows within 2.0 um of a macro``
+     - ``FAIL halos: 1 cells or rows within 2.0 um of a macro ...``
    * - ``check-placed``
      - chain 3 skips its 101st flip-flop
-     - ``FAIL scan_chains: ... SI of u_writeback.skid_data_q[32]$_DFFE_PP_
-       comes from 'u_writeback.skid_data_q[23]$_DFFE_PP_/QN'``
+     - ``FAIL scan_chains: ... 2 faults {SI of
+       u_writeback.g_queue[3].entry_r[1][2]$_DFFE_PP_ comes from
+       'u_writeback.g_queue[3].entry_r[3][2]$_DFFE_PP_/QN', not
+       u_writeback.g_queue[3].entry_r[3][6]$_DFFE_PP_/QN} ...``
+   * - ``check-placed``
+     - the clock pin of ``u_queue_status.level_in_q[0]``, in the
+       ``fm_clk`` chain, moved onto the ``core_clk`` net
+     - ``FAIL scan_chains: ... 1 faults {u_queue_status.level_in_q[0]$_DFF_P_
+       in chain 16 is not on fm_clk}``
    * - ``scan-shift``
-     - the same broken chain, in the placed netlist written again from it
-     - ``scan shift: chain 3 length 482 matched 34 of 65 bits``
+     - chain 3 broken as above, in the placed netlist written again from it
+     - ``scan shift: chain 3 length 482 matched 34 of 65 bits, 0 unknown``
+   * - ``scan-shift`` of the routed netlist
+     - chain 16 (``fm_clk``) skips its tenth flip-flop in
+       ``build/flow/final/vsu.v``
+     - ``scan shift: chain 16 length 21 matched 252 of 526 bits, 0 unknown``
    * - ``check-routed``
      - state bank 0 turned from R180 to R0 in the routed database
-     - ``u_state_buffer.u_bank0.u_ram is R0, not one of R180 MY``
+     - ``FAIL macros: 2 faults {state0 pins off the M4 tracks}
+       {u_state_buffer.u_bank0.u_ram is R0, not one of R180 MY}``
+   * - ``check-routed``
+     - M8 and M9 opened to signal routing in ``flow/settings.tcl``
+     - ``FAIL routing_layers: signal M2-M9, clock M4-M7 layer range M2-M9
+       leaves M1 to M7``
+   * - ``check-routed``
+     - every RVT logic cell of the routed database swapped to SLVT
+     - ``FAIL slvt_share: 43537 of 50334 cells (86.5%, at most 25%)``
    * - ``check-clock``
      - the three lowest buffers above ``u_lookup_port0.ready_q`` swapped
        from SLVT to RVT
-     - ``FAIL skew: 63.0 ps over 7733 sinks, at most 40``
+     - ``FAIL skew: 52.1 ps over 7733 sinks, at most 40 ...``
+   * - ``check-clock``
+     - the clock pin of state bank 0 taken off its net
+     - ``FAIL sram_sinks: 12 SRAM clock pins, 1 not on core_clk
+       u_state_buffer.u_bank0.u_ram/clk``
+   * - ``check-clock``
+     - a 60 ps net delay from the ``fm_clk`` root buffer to
+       ``u_queue_status.level_in_q[0]`` in ``func.sdc``
+     - ``FAIL port_registers/fm_clk: 8 registers on port paths, farthest
+       56.7 ps from the mean of 33.5 ps, at most 30 ...``
    * - ``check-flow``
      - the synchronizer misspelled in a query of ``shift.sdc``
-     - ``FAIL unmatched/shift: 1 queries match nothing``
+     - ``FAIL unmatched/shift: 1 queries match nothing ...``
    * - ``check-flow``
      - ``dec0_data`` taken out of the outputs of ``shift.sdc``
-     - ``FAIL endpoints/shift: 80 unconstrained endpoints``
+     - ``FAIL endpoints/shift: 80 unconstrained endpoints ...``
+   * - ``check-flow``
+     - state bank 0 left PLACED in the global placement database
+     - ``FAIL macros: 12 macros, 1 faults {u_state_buffer.u_bank0.u_ram is
+       PLACED}``
+   * - ``check-flow``
+     - the VDD pin of ``u_lookup_port0.ready_q`` put on VSS
+     - ``FAIL supply_pins: 1 supply pins off VDD and VSS
+       {u_lookup_port0.ready_q$_SDFF_PP0_/VDD}``
+   * - ``check-flow``
+     - the 22 vias under the easternmost VDD strap on M7 removed
+     - ``FAIL grid/VDD:`` and the code of the grid check's error
    * - ``xprop``
      - ``scan_en`` unknown once the resets are released
      - ``xprop: unknown gated clock in
-       vsu_xprop_tb.dut.u_sampler.u_cg_waiting.u_xprop_check``
+       vsu_xprop_tb.dut.u_sampler.u_cg_waiting.u_xprop_check at 13.950 ns``
    * - ``xprop``
      - no reset on the writeback's count of closed batches
      - ``unknown control output at 301.352 ns: ready xx dec 00 wb 0``
-   * - ``handoff``
+   * - ``check-handoff-abstract``
      - pin ``wb_ready`` taken out of the abstract
-     - ``FAIL ports: 693 signal pins for 694 ports, 1 missing (wb_ready)``
-   * - ``handoff``
+     - ``FAIL ports: 693 signal pins for 694 ports, 1 missing (wb_ready), 0
+       extra``
+   * - ``check-handoff-abstract``
+     - the abstract's height two rows short
+     - ``FAIL outline: 119.340 x 187.920 um, die 119.340 x 188.460 um``
+   * - ``check-handoff-abstract``
+     - ``wb_ready`` an output in the abstract
+     - ``FAIL directions: 1 pins differ from the netlist (wb_ready OUTPUT)``
+   * - ``check-handoff-abstract``
+     - VSS of use POWER in the abstract
+     - ``FAIL supply/VSS: use POWER, 16 shapes``
+   * - ``check-handoff-abstract``
+     - the obstructions on M1 to M7 taken out of the abstract
+     - ``FAIL obstructions: shapes on routing layers:`` (none)
+   * - ``check-handoff-models``
      - pin ``wb_ready`` taken out of the SS timing model
-     - ``FAIL vsu_SS/ports: 693 pins for 694 ports, 1 missing (wb_ready)``
+     - ``FAIL vsu_SS/ports: 693 pins for 694 ports, 1 missing (wb_ready), 0
+       extra``
+   * - ``check-handoff-models``
+     - ``wb_ready`` an output in the TT timing model
+     - ``FAIL vsu_TT/directions: 1 pins differ from the netlist (wb_ready
+       output)``
+   * - ``check-handoff-models``
+     - the VSS supply pin taken out of the FF timing model
+     - ``FAIL vsu_FF/supplies: supply pins: VDD power``
 
-The clock fault also failed insertion (264.1 ps) and the port registers
-(40.4 ps from their mean). The moved sink that was tried first never reached
-the skew line. A cell moved or added in the routed database leaves a net
-whose metal no longer reaches its pins, and extraction in the clock check
-stops on such a net before any arrival is read. Flavors of one cell share
-their layout, so the swap keeps the routing whole and shifts only the
-arrivals under those buffers.
+The clock branch fault also failed insertion (252.3 ps) and the
+``core_clk`` port registers (35.4 ps from their mean). The cut chain first
+printed 382 faults, because the check listed the flip-flops of a chain only
+as far as it could follow it, so every flip-flop after the cut was also
+reported as in no chain. The check now lists every flip-flop of the chain
+file first, and it prints the cut link and the wrong ``scan_out``.
+
+Clock faults in the routed database
+-----------------------------------
+
+The clock check extracts the routed wires itself and stops on any net whose
+metal no longer reaches its pins. A cell moved or added in the routed
+database leaves such a net, so its faults keep the routing whole. Flavors
+of one cell share their layout, so the skew fault swaps buffers from SLVT to
+RVT. A pin taken off its net leaves the metal in place and extracts cleanly,
+which the SRAM fault uses.
+
+All 23 ``fm_clk`` sinks hang on the one net under the root buffer, so no
+swap inside the tree can set one port register apart from the others. Three
+delay cells put in front of ``u_queue_status.level_in_q[0]`` stopped the
+extraction with open nets. The fault therefore gives that clock pin a net
+delay of 60 ps with ``set_assigned_delay`` in a patched ``func.sdc``, which
+moves only its arrival.
 
 Four-state reset check
 ----------------------
@@ -106,15 +231,31 @@ fires first, because those pointers feed the queue's clock enables.
 Not tried
 ---------
 
-No fault was planted for the floorplan's utilization and outline, which
-are read from the power grid database, nor for the routing layers, which
-are read from the flow settings. Both are inputs of every later stage, so
-damaging them would rebuild the layout. The SLVT share, the chain on
-``fm_clk``, the clock check's SRAM sinks and ``fm_clk`` port registers,
-``check-flow``'s macro, supply pin and grid items, and the abstract's
-outline, directions, supplies and obstructions have no fault of their own.
-The scan shift fault runs on the placed netlist, as CI does, and not on the
-routed one that ``make signoff`` shifts. The TT and FF models were not
-damaged. The entries list no ``needs``, since this build was under 2 GB,
-so a build over 3 GB would leave the stage databases out of the copies and
-the checks would rebuild them.
+These items of the own checks have still never been seen to fail:
+
+* ``check-placed``: ``placed`` (unplaced instances), and in ``macros`` every
+  rule but orientation and the M4 tracks (grid, core, edges, channels).
+* ``check-flow``: ``grid/VSS``, and ``unmatched`` and ``endpoints`` in the
+  ``func`` mode, which share their code with ``shift``.
+* ``check-handoff-abstract``: ``class``, ``pin_shapes`` and ``supply/VDD``.
+* ``check-handoff-models``: ``cell``, and each item at the corners other
+  than the one named in the table.
+* The equivalence of the layout netlists with the RTL (``equiv-layout``,
+  ``equiv-eco1``, ``equiv-eco2``).
+
+The stand-alone constraints' read-back was seen to fail by hand (Stand-alone
+hand-off constraints, Planted faults), and so was the test top's vias on
+the uncut abstract (Closure at the frozen outline, Findings), but neither
+has an entry here. The revisions'
+configurations plant only the turned bank in ``eco1``. Their routed
+netlists, clock trees and views go through the same scripts, so the faults
+above were not repeated there.
+
+The routing layers check reads the flow's settings, not the routed wires,
+so it catches a wrong setting but not a wire that a script draws above M7.
+The grid item prints only the code of the grid check's error. The entries
+list no ``needs``. The build held 8.2 GB, and each copy 2.6 GB, with
+``build/flow``, ``build/eco1`` and ``build/eco2`` whole and little of
+``build/ci`` and ``build/signoff``, so the stage databases were copied
+without them. Whether a larger build keeps them in the copies was not
+tried.

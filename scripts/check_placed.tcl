@@ -307,13 +307,14 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} { lappend expected $chai
 if {[lsort -integer [dict keys $chains]] ne $expected} {
     lappend faults "chains [lsort -integer [dict keys $chains]], not 0 to $core_chains"
 }
+# Count every listed flip-flop first, so that a chain cut short does not leave the rest of its list unlisted
 set listed {}
+dict for {chain names} $chains { foreach name $names { dict incr listed $name } }
 set lengths {}
 dict for {chain names} $chains {
     set expected_clock [expr {$chain < $core_chains ? "core_clk" : "fm_clk"}]
     set net_source "port scan_in\[$chain\]"
     foreach name $names {
-        dict incr listed $name
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([\[\]])} $name {\\\1}]] }
         if {$inst eq "NULL"} { lappend faults "chain $chain lists $name, which is not in the design"; break }
