@@ -22,8 +22,7 @@ include tools/tools.mk
 
 $(HASHES)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 .PRECIOUS: $(HASHES)/%.sha256
 .DELETE_ON_ERROR:
@@ -254,22 +253,25 @@ ci-flow: check-flow
 
 # Sign-off of the routed design, then the project's own checks of the targets that it does not measure, and the scan
 # shift through the routed netlist and the four-state reset check where tools/checks.mk is present. Every step runs on
-# what route built, and the target fails if any of them failed.
+# what route built, and the target fails if any of them failed. With SIGNOFF_JOBS=3 the three revisions run side by
+# side, each with its own work folders; give each SIGNOFF_THREADS of a third of the cores then.
 SIGNOFF_THREADS := 8
 SIGNOFF_OUT := build/signoff/$(DESIGN_NAME)
 SIGNOFF_FLAGS :=
 SIGNOFF_TIMEOUT := 10800
+SIGNOFF_JOBS := 1
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 signoff:
-	@failed=""; for revision in base eco1 eco2; do \
-	    $(MAKE) --no-print-directory signoff-$$revision || failed="$$failed $$revision"; done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory $(CELL_MODELS)/cells.f,true)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(if $(filter-out 1,$(SIGNOFF_JOBS)),--output-sync=target) \
+	    signoff-base signoff-eco1 signoff-eco2 || { echo "signoff: failed, see the lines above"; exit 1; }
 	@echo "signoff: every step of base, eco1 and eco2 passed"
 
 # The hand-off views come first, so that the planted faults in them find the views built in their copies
 signoff-base: route
 	@rm -f $(LOGS)/signoff_failed.txt
-	@$(MAKE) --no-print-directory handoff-base || echo handoff >> $(LOGS)/signoff_failed.txt
-	@$(MAKE) --no-print-directory check-top-vias || echo check-top-vias >> $(LOGS)/signoff_failed.txt
+	@$(SIGNOFF_MAKE) handoff-base || echo handoff >> $(LOGS)/signoff_failed.txt
+	@$(SIGNOFF_MAKE) check-top-vias || echo check-top-vias >> $(LOGS)/signoff_failed.txt
 	@echo "== sign-off, reports in $(SIGNOFF_OUT)"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    || echo sign-off >> $(LOGS)/signoff_failed.txt
@@ -277,9 +279,9 @@ signoff-base: route
 	@echo "== check placed: placement and scan"; $(CHECK_PLACED) || echo check-placed >> $(LOGS)/signoff_failed.txt
 	@echo "== check placed: routed design and scan"; $(CHECK_ROUTED) || echo check-routed >> $(LOGS)/signoff_failed.txt
 	@echo "== check clock: routed tree at the slow corner"; $(CHECK_CLOCK) || echo check-clock >> $(LOGS)/signoff_failed.txt
-	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL)/$(DESIGN_NAME).v \
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) scan-shift NETLIST=$(FINAL)/$(DESIGN_NAME).v \
 	    || echo scan-shift >> $(LOGS)/signoff_failed.txt,true)
-	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory xprop || echo xprop >> $(LOGS)/signoff_failed.txt,true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) xprop || echo xprop >> $(LOGS)/signoff_failed.txt,true)
 	@if [ -s $(LOGS)/signoff_failed.txt ]; then echo "signoff: base failed: $$(sort -u $(LOGS)/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every step of base passed"
 
@@ -289,8 +291,8 @@ signoff-base: route
 .PHONY: signoff-base signoff-eco1 signoff-eco2
 signoff-eco1 signoff-eco2: signoff-%: %
 	@rm -f build/$*/flow/logs/signoff_failed.txt
-	@$(MAKE) --no-print-directory handoff-$* || echo handoff >> build/$*/flow/logs/signoff_failed.txt
-	@$(MAKE) --no-print-directory check-top-vias TOP_LEF=build/$*/flow/handoff/$(DESIGN_NAME).lef \
+	@$(SIGNOFF_MAKE) handoff-$* || echo handoff >> build/$*/flow/logs/signoff_failed.txt
+	@$(SIGNOFF_MAKE) check-top-vias TOP_LEF=build/$*/flow/handoff/$(DESIGN_NAME).lef TOP_VIAS_DIR=build/$*/flow/top_vias \
 	    || echo check-top-vias >> build/$*/flow/logs/signoff_failed.txt
 	@echo "== sign-off of $*, reports in build/signoff/$(DESIGN_NAME)-$*"
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/$(DESIGN_NAME)_$*.toml -j $(SIGNOFF_THREADS) \
@@ -302,12 +304,12 @@ signoff-eco1 signoff-eco2: signoff-%: %
 	@echo "== check clock: routed tree of $* at the slow corner"
 	@$(FLOW_ENV) RESULTS_DIR=build/$*/flow DB_FILE=build/$*/flow/final/$(DESIGN_NAME).odb \
 	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_clock.tcl || echo check-clock >> build/$*/flow/logs/signoff_failed.txt
-	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory scan-shift NETLIST=build/$*/flow/final/$(DESIGN_NAME).v \
-	    CHAINS_FILE=build/$*/flow/scan_chains.tsv || echo scan-shift >> build/$*/flow/logs/signoff_failed.txt,true)
-	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory xprop DESIGN_FILES="$(call revision_files,$*)" \
-	    XPROP_TB=build/$*/src/tests/xprop_tb.sv || echo xprop >> build/$*/flow/logs/signoff_failed.txt,true)
-	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory equiv-$* || echo equiv >> build/$*/flow/logs/signoff_failed.txt,true)
-	@$(MAKE) --no-print-directory check-$* || echo check-eco >> build/$*/flow/logs/signoff_failed.txt
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) scan-shift NETLIST=build/$*/flow/final/$(DESIGN_NAME).v \
+	    CHAINS_FILE=build/$*/flow/scan_chains.tsv SCAN_DIR=build/$*/scan_shift || echo scan-shift >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) xprop DESIGN_FILES="$(call revision_files,$*)" \
+	    XPROP_TB=build/$*/src/tests/xprop_tb.sv XPROP_DIR=build/$*/xprop || echo xprop >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-$* || echo equiv >> build/$*/flow/logs/signoff_failed.txt,true)
+	@$(SIGNOFF_MAKE) check-$* || echo check-eco >> build/$*/flow/logs/signoff_failed.txt
 	@if [ -s build/$*/flow/logs/signoff_failed.txt ]; then \
 	    echo "signoff: $* failed: $$(sort -u build/$*/flow/logs/signoff_failed.txt | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every step of $* passed"
@@ -404,14 +406,15 @@ handoff-views: $(HANDOFF_VIEWS) $(FINAL)/$(DESIGN_NAME).def
 # A test top over the abstract: a grid on M8 and M9 whose vias land on the block's M7 supply pins, checked against the
 # abstract's M7 obstruction
 TOP_LEF ?= $(HANDOFF)/$(DESIGN_NAME).lef
+TOP_VIAS_DIR ?= $(FLOW)/top_vias
 .PHONY: check-top-vias
 check-top-vias: $(TOP_LEF)
 	@echo "== check top vias: grid over $(TOP_LEF)"
-	@mkdir -p $(LOGS)
-	@env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(TOP_LEF) PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(FLOW)/top_vias \
-	    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit scripts/check_top_vias.tcl > $(LOGS)/top_vias.log 2>&1; \
-	    status=$$?; grep -E "^(block|vias|  |PASS|FAIL)" $(LOGS)/top_vias.log; \
-	    if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(LOGS)/top_vias.log; then tail -20 $(LOGS)/top_vias.log; fi; exit $$status
+	@mkdir -p $(TOP_VIAS_DIR)
+	@env DESIGN_NAME=$(DESIGN_NAME) LEF_FILE=$(TOP_LEF) PLATFORM_DIR=$(PLATFORM_DIR) WORK_DIR=$(TOP_VIAS_DIR) \
+	    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit scripts/check_top_vias.tcl > $(TOP_VIAS_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E "^(block|vias|  |PASS|FAIL)" $(TOP_VIAS_DIR)/run.log; \
+	    if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(TOP_VIAS_DIR)/run.log; then tail -20 $(TOP_VIAS_DIR)/run.log; fi; exit $$status
 
 clean:
 	rm -rf $(FLOW)
