@@ -171,13 +171,13 @@ ECO_COMMON := flow/eco.tcl flow/final.tcl $(FLOW_COMMON) $(SDC_FILE)
 eco_settings = RESULTS_DIR=build/$(1)/flow START_DB=$(2)/final/$(DESIGN_NAME).odb START_CHAINS=$(2)/scan_chains.tsv
 
 build/eco1/flow/final/$(DESIGN_NAME).odb build/eco1/flow/final/$(DESIGN_NAME).def build/eco1/flow/final/$(DESIGN_NAME).v \
-    build/eco1/flow/final/$(DESIGN_NAME).spef build/eco1/flow/scan_chains.tsv &: \
+    build/eco1/flow/final/$(DESIGN_NAME).spef build/eco1/flow/scan_chains.tsv build/eco1/flow/reports/eco_cells.txt &: \
     $(call hashes,flow/eco1.tcl $(ECO_COMMON) $(FINAL)/$(DESIGN_NAME).odb $(FLOW)/scan_chains.tsv)
 	$(call stage,eco1,build/eco1/flow/logs,$(call eco_settings,eco1,$(FLOW)))
 	@sed "/^$$/q" build/eco1/flow/reports/eco.txt
 
 build/eco2/flow/final/$(DESIGN_NAME).odb build/eco2/flow/final/$(DESIGN_NAME).def build/eco2/flow/final/$(DESIGN_NAME).v \
-    build/eco2/flow/final/$(DESIGN_NAME).spef build/eco2/flow/scan_chains.tsv &: \
+    build/eco2/flow/final/$(DESIGN_NAME).spef build/eco2/flow/scan_chains.tsv build/eco2/flow/reports/eco_cells.txt &: \
     $(call hashes,flow/eco2.tcl $(ECO_COMMON) build/eco1/flow/final/$(DESIGN_NAME).odb build/eco1/flow/scan_chains.tsv)
 	$(call stage,eco2,build/eco2/flow/logs,$(call eco_settings,eco2,build/eco1/flow))
 	@sed "/^$$/q" build/eco2/flow/reports/eco.txt
