@@ -217,9 +217,18 @@ index 511f66a..20a8a19 100644
      end
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index a30949a..03e81b8 100644
+index a30949a..4bd7e98 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
+@@ -32,7 +32,7 @@ package vsu_model_pkg;
+   localparam bit [7:0] REG_STATUS = 8'h0A;
+   localparam bit [7:0] REG_REFUSED = 8'h0B;
+ 
+-  localparam bit [63:0] ID_VALUE = {32'h5653_5531, 16'h0, 8'(NUM_BATCHES), 8'h01};
++  localparam bit [63:0] ID_VALUE = {32'h5653_5531, 16'h0, 8'(NUM_BATCHES), 8'h02};
+ 
+   // Words
+ 
 @@ -215,7 +215,7 @@ package vsu_model_pkg;
    function automatic choice_t select_victim(bit [7:0] valid, bit [7:0] dirty, bit [7:0] cxl,
                                              bit [7:0][2:0] age, bit [7:0] chance,

@@ -179,10 +179,10 @@ index ce13e96..f1e6c92 100644
      further_pick = (closed_count_q <= 6'(QUEUE_DEPTH - RESERVE - 1)) ? oldest_slot(due, older) : '0;
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index 03e81b8..70150b1 100644
+index 4bd7e98..7f723c1 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
-@@ -29,6 +29,8 @@ package vsu_model_pkg;
+@@ -29,10 +29,12 @@ package vsu_model_pkg;
    localparam bit [7:0] REG_THRESHOLD = 8'h05;
    localparam bit [7:0] REG_AGE_LIMIT = 8'h06;
    localparam bit [7:0] REG_WQ_HIGH = 8'h07;
@@ -190,6 +190,11 @@ index 03e81b8..70150b1 100644
 +  localparam bit [7:0] REG_THRESHOLD_CXL = 8'h09;
    localparam bit [7:0] REG_STATUS = 8'h0A;
    localparam bit [7:0] REG_REFUSED = 8'h0B;
+ 
+-  localparam bit [63:0] ID_VALUE = {32'h5653_5531, 16'h0, 8'(NUM_BATCHES), 8'h02};
++  localparam bit [63:0] ID_VALUE = {32'h5653_5531, 16'h0, 8'(NUM_BATCHES), 8'h03};
+ 
+   // Words
  
 @@ -310,7 +312,8 @@ package vsu_model_pkg;
      bit [3:0]  lower;

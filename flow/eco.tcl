@@ -163,6 +163,178 @@ proc move_sinks {from to} {
     return [llength $sinks]
 }
 
+# Queries of the logic
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
+    return ""
+}
+
+proc logic_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        lappend inputs $iterm
+    }
+    return $inputs
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]
+}
+
+# Nets that a net depends on through logic: register outputs and undriven nets
+proc logic_sources {net} {
+    set sources {}
+    set seen {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [driver_of $net]
+        if {$driver eq "" || [is_register [$driver getInst]]} {
+            dict set sources $net 1
+            continue
+        }
+        foreach iterm [logic_inputs [$driver getInst]] { lappend queue [$iterm getNet] }
+    }
+    return [dict keys $sources]
+}
+
+# Evaluate a net from given values of its sources, with the Liberty function of each cell on the way
+set functions {}
+proc cell_function {master pin} {
+    global functions
+    if {![dict exists $functions $master/$pin]} {
+        set function [get_property [lindex [get_lib_pins */$master/$pin] 0] function]
+        dict set functions $master/$pin [regsub -all {[A-Z][A-Z0-9]*} [string map {* & + |} $function] {$value(&)}]
+    }
+    return [dict get $functions $master/$pin]
+}
+
+proc net_value {net sources} {
+    if {[dict exists $sources $net]} { return [dict get $sources $net] }
+    set driver [driver_of $net]
+    if {$driver eq "" || [is_register [$driver getInst]]} { error "eco: [$net getName] has a source outside the given nets" }
+    set inst [$driver getInst]
+    foreach iterm [logic_inputs $inst] { set value([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $sources] }
+    return [expr [cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]]
+}
+
+# Find the read of the id register (configuration op at address 0x00) by its function of the address and op bits of
+# lookup port 0 (data bits 71:64 and 207:206). Bits 63:32 of the id are set at that address alone, so the decode lies
+# in the D logic of the tag registers that take those bits of the read data. Return the decode and its complement,
+# either of them empty where the logic has none.
+proc find_id_read {} {
+    set inputs {}
+    for {set bit 64} {$bit < 72} {incr bit} { lappend inputs [qn u_lookup_port0.data_q $bit] }
+    foreach bit {206 207} { lappend inputs [qn u_lookup_port0.data_q $bit] }
+
+    # Gather the nets within four cells of the D pins
+    set candidates {}
+    set queue {}
+    for {set bit 32} {$bit < 64} {incr bit} { lappend queue [[[register u_pipeline0.s1_tags_q\[$bit\]] findITerm D] getNet] }
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $queue {
+            if {[dict exists $candidates $net]} continue
+            dict set candidates $net 1
+            set driver [driver_of $net]
+            if {$driver eq "" || [is_register [$driver getInst]]} continue
+            foreach iterm [logic_inputs [$driver getInst]] { lappend next [$iterm getNet] }
+        }
+        set queue $next
+    }
+
+    # Keep the nets of those bits alone that are 1, or 0, exactly when the op is a configuration op and the address is 0
+    set found [dict create 1 "" 0 ""]
+    foreach net [dict keys $candidates] {
+        set sources [logic_sources $net]
+        if {![llength $sources]} continue
+        set outside 0
+        foreach source $sources { if {[lsearch -exact $inputs $source] < 0} { set outside 1 } }
+        if {$outside} continue
+        set polarity ""
+        for {set value 0} {$value < 1024} {incr value} {
+            set values {}
+            for {set bit 0} {$bit < 10} {incr bit} { dict set values [lindex $inputs $bit] [expr {!(($value >> $bit) & 1)}] }
+            set wanted [expr {($value >> 9) == 1 && ($value & 255) == 0}]
+            set level [expr {[net_value $net $values] == $wanted}]
+            if {$polarity eq ""} { set polarity $level } elseif {$polarity != $level} { set polarity ""; break }
+        }
+        if {$polarity ne "" && [dict get $found $polarity] eq ""} { dict set found $polarity $net }
+    }
+    return [list [dict get $found 1] [dict get $found 0]]
+}
+
+# Change the low byte of the id from old to new. Each bit that changes is forced at the D pin of its tag register in
+# pipeline 0 while the id is read: an OR2 with the decode sets it and an AND2 with its complement clears it. Where an
+# earlier revision forced the same bit the other way, its gate is taken out instead, so the bit reads as in the base.
+proc change_id {old new} {
+    lassign [find_id_read] id_read id_read_n
+    if {$id_read eq "" && $id_read_n eq ""} { error "eco: no decode of the id read found in the D logic of u_pipeline0.s1_tags_q" }
+    if {$id_read eq ""} { set id_read [inverted $id_read_n id_read] }
+    if {$id_read_n eq ""} { set id_read_n [inverted $id_read id_read_n] }
+    puts "eco: id read on [$id_read getName], its complement on [$id_read_n getName]"
+    set cells_before [llength $::new_cells]
+    set restored 0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        if {!((($old ^ $new) >> $bit) & 1)} continue
+        set value [expr {($new >> $bit) & 1}]
+        set tag [register u_pipeline0.s1_tags_q\[$bit\]]
+        set d_net [[$tag findITerm D] getNet]
+
+        # Look for an earlier gate that forces this bit the other way and drives this pin alone
+        set earlier ""
+        set driver [driver_of $d_net]
+        if {$driver ne "" && [llength [$d_net getITerms]] == 2} {
+            set inst [$driver getInst]
+            set function [expr {$value ? "AND2x" : "OR2x"}]
+            set force [expr {$value ? $id_read_n : $id_read}]
+            set inputs [logic_inputs $inst]
+            if {[string match $function* [[$inst getMaster] getName]] && [llength $inputs] == 2} {
+                foreach {this other} [list [lindex $inputs 0] [lindex $inputs 1] [lindex $inputs 1] [lindex $inputs 0]] {
+                    if {[$this getNet] eq $force} { set earlier [$other getNet] }
+                }
+            }
+        }
+        if {$earlier ne ""} {
+            set name [plain_name $inst]
+            connect_pin $tag D $earlier
+            incr restored [remove_dead_cells [list $d_net]]
+            puts "eco: id bit $bit reads $value again, $name taken out"
+            continue
+        }
+        set forced [new_net id_bit_$bit]
+        if {$value} {
+            set id_gate [add_cell OR2x2_ASAP7_75t_R id_bit_$bit [list A $d_net B $id_read Y $forced]]
+        } else {
+            set id_gate [add_cell AND2x2_ASAP7_75t_R id_bit_$bit [list A $d_net B $id_read_n Y $forced]]
+        }
+        connect_pin $tag D $forced
+
+        # Place the gate halfway from the old driver to the register, since the decode's many loads would pull it away
+        lassign [centre $tag] x y
+        if {$driver ne ""} {
+            lassign [centre [$driver getInst]] driver_x driver_y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+        set master [$id_gate getMaster]
+        $id_gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $id_gate setPlacementStatus PLACED
+        puts "eco: id bit $bit forced to $value"
+    }
+    lappend ::eco_notes "id_cells [expr {[llength $::new_cells] - $cells_before}]" "id_cells_removed $restored"
+}
+
 # Add a scan flip-flop under a register name of synthesis, on the clock of a register beside it in the RTL. Its
 # clock, scan enable and chain are joined once it is placed.
 proc add_flop {register sibling d_net} {
@@ -187,6 +359,7 @@ proc centre {inst} {
 # Put each new cell at the centre of the pins that it connects to, leaving out clocks and scan. Cells that reach only
 # other new cells wait for those, and then every new cell moves to its centre again until the places settle. A new
 # flip-flop can instead stand beside the register that it copies (anchor_flops), so that it stays near that clock leaf.
+# A cell that its own step has placed already keeps that place.
 proc place_new_cells {{anchor_flops 0}} {
     set anchored {}
     if {$anchor_flops} {
@@ -198,7 +371,7 @@ proc place_new_cells {{anchor_flops 0}} {
         }
     }
     set waiting {}
-    foreach inst $::new_cells { if {[lsearch -exact $anchored $inst] < 0} { lappend waiting $inst } }
+    foreach inst $::new_cells { if {[lsearch -exact $anchored $inst] < 0 && ![$inst isPlaced]} { lappend waiting $inst } }
     set free $waiting
     for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
         set later {}
@@ -547,4 +720,21 @@ proc report_eco {} {
     foreach inst [concat $added $resized $moved] { puts $marks [$inst getName] }
     close $marks
     puts [read [open $reports/eco.txt]]
+}
+
+# Time the extracted wires, speed up the changed cones, and write the chains, the final views and the report
+proc finish_eco {} {
+    global platform results eco_prefix
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/eco_route.spef
+    read_spef $results/eco_route.spef
+    report_checks -path_delay max -through [get_pins -of_objects [get_cells ${eco_prefix}*]] -group_path_count 3
+    report_checks -path_delay min -through [get_pins -of_objects [get_cells ${eco_prefix}*]] -group_path_count 3
+    speed_up_changed_cones 10
+    report_worst_slack -max
+    report_worst_slack -min
+
+    write_chains $results/scan_chains.tsv
+    write_final_views
+    report_eco
 }

@@ -53,6 +53,9 @@ foreach side {0 1} {
         }
     }
 }
+
+# Read 0x02 in the low byte of the id
+change_id 0x01 0x02
 puts "eco: [llength $new_cells] new cells"
 
 # Place, join the new flip-flops to clock and scan, and legalize
@@ -64,16 +67,5 @@ global_connect
 # Route the changed nets
 route_changes
 
-# Time the extracted wires, then speed up the changed cones
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_route.spef
-read_spef $results/eco_route.spef
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco1_*]] -group_path_count 3
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco1_*]] -group_path_count 3
-speed_up_changed_cones 10
-report_worst_slack -max
-report_worst_slack -min
-
-write_chains $results/scan_chains.tsv
-write_final_views
-report_eco
+# Time, speed up and write the final views
+finish_eco

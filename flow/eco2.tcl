@@ -11,11 +11,6 @@ source $::env(FLOW_DIR)/eco.tcl
 begin_eco eco2
 read_spef [file rootname $::env(START_DB)].spef
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-    return ""
-}
-
 # Tell whether a net carries the core reset through buffers and inverters: 1 for rst_n, 0 for its complement
 proc reset_level {net} {
     set inverted 0
@@ -55,45 +50,6 @@ for {set depth 0} {$depth < 4 && $reset eq ""} {incr depth} {
 if {$reset eq ""} { error "eco: no core reset found in the D logic of u_config.threshold_q" }
 puts "eco: reset of the configuration registers on [$reset getName]"
 
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
-    return ""
-}
-
-proc logic_inputs {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
-        lappend inputs $iterm
-    }
-    return $inputs
-}
-
-proc is_register {inst} {
-    return [regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]
-}
-
-# Nets that a net depends on through logic: register outputs and undriven nets
-proc logic_sources {net} {
-    set sources {}
-    set seen {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        set driver [driver_of $net]
-        if {$driver eq "" || [is_register [$driver getInst]]} {
-            dict set sources $net 1
-            continue
-        }
-        foreach iterm [logic_inputs [$driver getInst]] { lappend queue [$iterm getNet] }
-    }
-    return [dict keys $sources]
-}
-
 # Registers that take a net through logic, by plain name
 proc register_loads {net} {
     set registers {}
@@ -116,25 +72,8 @@ proc register_loads {net} {
     return [dict keys $registers]
 }
 
-# Evaluate a net from given values of its sources, with the Liberty function of each cell on the way
-set functions {}
-proc cell_function {master pin} {
-    global functions
-    if {![dict exists $functions $master/$pin]} {
-        set function [get_property [lindex [get_lib_pins */$master/$pin] 0] function]
-        dict set functions $master/$pin [regsub -all {[A-Z][A-Z0-9]*} [string map {* & + |} $function] {$value(&)}]
-    }
-    return [dict get $functions $master/$pin]
-}
-
-proc net_value {net sources} {
-    if {[dict exists $sources $net]} { return [dict get $sources $net] }
-    set driver [driver_of $net]
-    if {$driver eq "" || [is_register [$driver getInst]]} { error "eco: [$net getName] has a source outside the given nets" }
-    set inst [$driver getInst]
-    foreach iterm [logic_inputs $inst] { set value([[$iterm getMTerm] getName]) [net_value [$iterm getNet] $sources] }
-    return [expr [cell_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]]
-}
+# Read 0x03 in the low byte of the id, before the 0x09 read joins the same D pins
+change_id 0x02 0x03
 
 # Decode the configuration address (data bits 71:64 of lookup port 0) and the op (bits 207:206)
 for {set bit 0} {$bit < 8} {incr bit} { set address_n($bit) [qn u_lookup_port0.data_q [expr {64 + $bit}]] }
@@ -463,6 +402,24 @@ proc class_pair {slot} {
     return [list $class [gate INVx3_ASAP7_75t_SL class_n_$slot [list A $class]]]
 }
 
+# Place a selector at the centre of the slot pins that it drives. At the centre of all its pins it stood between the
+# configuration registers and the slot, and its AO22 drove the long wire on the worst setup path.
+proc place_at_loads {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [[output_of $inst] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 # Give every slot its class's value of each threshold signal that it uses
 set class_nets {}
 set cells_before [llength $new_cells]
@@ -475,7 +432,8 @@ dict for {pair sinks} $loads {
     set selected [new_net $name]
     foreach iterm $sinks { connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $selected }
     set master [expr {[llength $sinks] > 3 ? "AO22x2_ASAP7_75t_SL" : "AO22x1_ASAP7_75t_SL"}]
-    add_cell $master $name [list A1 $class A2 [cxl_signal $signal] B1 $class_n B2 $local Y $selected]
+    set selector [add_cell $master $name [list A1 $class A2 [cxl_signal $signal] B1 $class_n B2 $local Y $selected]]
+    place_at_loads $selector
 }
 lappend eco_notes "slot_cells [expr {[llength $new_cells] - $cells_before}]" "cells_upsized_in_place [llength $upsized]"
 foreach inst $upsized { lappend eco_notes "  upsized: [plain_name $inst] [[$inst getMaster] getName]" }
@@ -495,16 +453,5 @@ global_connect
 repair_new_logic
 route_changes
 
-# Time the extracted wires, then speed up the changed cones
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/eco_route.spef
-read_spef $results/eco_route.spef
-report_checks -path_delay max -through [get_pins -of_objects [get_cells eco2_*]] -group_path_count 3
-report_checks -path_delay min -through [get_pins -of_objects [get_cells eco2_*]] -group_path_count 3
-speed_up_changed_cones 10
-report_worst_slack -max
-report_worst_slack -min
-
-write_chains $results/scan_chains.tsv
-write_final_views
-report_eco
+# Time, speed up and write the final views
+finish_eco

@@ -111,3 +111,73 @@ The picture (``runs/eco1.png``, drawn by ``flow/floorplan_picture.tcl`` from
 the revision's final DEF) shows in orange the cells that the stage added or
 resized, beside the two selectors and the pipelines' S1 and S2 registers,
 with the banks, the units' names and the clock trunk.
+
+Revision number in ``id``
+-------------------------
+
+The interface guide gives ``id`` bits 7:0 as 0x02 in ``eco1`` (Revisions).
+The patch sets ``ID_VALUE`` to 0x02 in the RTL and in the reference model,
+and the stage makes the same change on the routed base: bit 0 of the read
+data goes to 0 and bit 1 to 1 while ``id`` is read. The read data reaches
+registers only in the tag word of pipeline 0 (``u_pipeline0.s1_tags_q``),
+so both bits are changed at the D pins of ``s1_tags_q[0]`` and
+``s1_tags_q[1]``.
+
+The stage finds the decode of an ``id`` read by its function. Bits 63:32 of
+``id`` are set at address 0x00 alone, so it takes the nets within four cells
+of the D pins of ``s1_tags_q[63:32]``, keeps those that depend only on the
+address and op bits of lookup port 0 (data bits 71:64 and 207:206), and
+evaluates each over all 1,024 values of those bits with the cells' Liberty
+functions. On the base layout the decode (configuration op and address 0) is
+``u_pipeline0._1291_`` and its complement ``u_pipeline0._1292_``, so no decode
+is added. An AND2 with the complement clears bit 0 and an OR2 with the decode
+sets bit 1. Each is placed halfway between the register and the gate that
+drove its D pin, because the decode's other loads pulled them about 20 um away
+when they were placed at the centre of their pins.
+
+The run is ``make signoff-eco1 SIGNOFF_FLAGS=--record`` on the working tree
+of commit 2fcf220 with these changes, on the base layout of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1 (run above)
+     - eco1 with the ``id`` change
+   * - SIGNOFF
+     - PASS
+     - PASS (30 checks pass; not applicable: antenna, rebuilt, levels, record)
+   * - Cells added, removed, resized, moved
+     - 150, 0, 158, 0
+     - 152, 0, 146, 0
+   * - Nets rerouted
+     - 334
+     - 344
+   * - Setup slack, ``func``, SS / TT / FF
+     - +32.6 / +199.7 / +260.9 ps
+     - +32.6 / +199.7 / +260.9 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +26.5 / +19.3 / +12.0 ps
+     - +26.5 / +19.3 / +12.0 ps
+   * - Placed cells
+     - 50,484
+     - 50,486
+   * - Equivalence with the RTL
+     - exit 0 (``id`` 0x01)
+     - exit 0 (``id`` 0x02)
+
+The equivalence checker proved the final netlist equal to the revision's RTL
+(exit 0). Against the same RTL, the layout that the stage of commit 2fcf220
+builds, which still reads 0x01, failed (exit 1, with a difference at a
+write-data pin of descriptor bank 0, where the tag word ends up). The bench
+compares every configuration answer with the reference model, and it failed
+on the revision's RTL until the model took the new value:
+
+.. code-block:: text
+
+   ERROR [edge 731] channel 0: configuration answer 90005653553100001402, expected 90005653553100001401 (op 3 address 00 data 0000000000000000)
+
+Every project check of the target passed in the same run: the routed
+placement and chains, the clock tree (22.7 ps skew, 223.0 ps insertion), the
+scan shift through all 17 chains, the four-state run and the macros and
+supply shapes against the base.

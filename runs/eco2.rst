@@ -154,3 +154,109 @@ slack) was set from these runs, so another start layout may need a few more
 cells. The ``watermark`` and ``thresholds`` runs were written from the
 specification and pass on their revision; each fails on the revision before
 it (52 and 80 errors).
+
+Revision number in ``id``
+-------------------------
+
+``eco2`` reads 0x03 in ``id`` bits 7:0, so bit 0 of the read data returns to
+its base value while bit 1 keeps the 1 of ``eco1``. The stage finds the same
+decode as in ``eco1`` (ECO 1: the watermark rule, Revision number in ``id``),
+then finds the AND2 that ``eco1`` put on the D pin of
+``u_pipeline0.s1_tags_q[0]`` by its function and inputs, connects the pin to
+the AND2's other input again and takes the AND2 out. Bit 1 keeps the OR2 of
+``eco1``. The change adds no cell and removes one, and the 0x09 read of this
+revision joins the D pins after it.
+
+With the ``id`` step left out of the stage, the equivalence checker found a
+difference with the revision's RTL (exit 1), and with it the final netlist
+was proved equal (exit 0).
+
+Setup margin at SS
+------------------
+
+The layout that the stage of commit 2fcf220 builds (no ``id`` change, the
+same cells as the run above) gave +16.6 ps of setup at SS in ``signoff run
+signoff/vsu_eco2.toml --only slack``. Its ten worst ``core_clk`` endpoints
+are queue entries of the writeback unit, from +16.6 to +20.6 ps, and every
+one of them starts at the local threshold register ``u_config.threshold_q[0]``
+and runs through the same selector, slot 14's for ~t0, not through slot 6's
+class flip-flop:
+
+.. code-block:: text
+
+   Fanout   Cap   Slew    Delay   Time
+     2   13.79  0.0542  0.0731  0.3014 v u_config.threshold_q[0]$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_L)
+    15   21.67  0.0655  0.0469  0.3484 ^ rebuffer2008/Y (INVx6_ASAP7_75t_L)
+    16   25.56  0.0760  0.0403  0.3887 v rebuffer2010/Y (INVx4_ASAP7_75t_L)
+     1   13.94  0.1165  0.0977  0.4864 v eco2_threshold_14_n_t0/Y (AO22x1_ASAP7_75t_SL)
+     4    2.80  0.0234  0.0558  0.5422 v u_writeback._22440_/Y (OR2x2_ASAP7_75t_L)
+
+The selector, an AO22x1, drives 13.9 fF through a wire of 58 um to its one
+load and takes 98 ps. The stage placed every selector at the centre of all its
+pins, and its CXL input, which comes from the configuration registers, drew it
+away from the slot: the 28 selectors among the 30 new cells with the least
+slack stood 35 to 69 um from their farthest load. The next selectors in slack
+were slot 2's and slot 1's, at +26.6 and +30.5 ps.
+
+Three ways were open to the stage:
+
+* Place each selector at the centre of the slot pins that it drives. This
+  adds no cell of its own, and the long wires then hang on the INVx6 drivers
+  of the CXL value, the class drivers and the local threshold's buffer tree.
+* Give each group of slots its own driver of the CXL value, at up to six
+  cells a group, within the 26 cells left under the limit.
+* Drive every selector with an AO22x2, which adds no cell but leaves the
+  long wire in place.
+
+The stage now does the first. A variant that also drew each selector towards
+its class driver was tried and gave -1.7 ps at SS in the stage's own timing
+(from slot 18's class flip-flop), so it was dropped. The other two were not
+tried. The class nets now reach the selectors beside the count logic, so the
+repair of slew and load buffers the class nets of ten slots whose class
+driver is a flip-flop or a small inverter (12 buffers), and the two write
+enables of the CXL register, whose write cells now stand further from the
+address decode (2 buffers): 18 repair buffers in all against 4 before.
+
+The run after the change is ``make signoff-eco2 SIGNOFF_FLAGS=--record`` on
+the working tree of commit 2fcf220 with the ``id`` change of both revisions
+and this placement, on the ``eco1`` layout of the same tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (2fcf220)
+     - With the change
+   * - SIGNOFF
+     - slack PASS (partial run)
+     - PASS (29 checks pass; not applicable: antenna, rebuilt, levels, faults, record)
+   * - Setup slack, ``func``, SS / TT / FF
+     - +16.6 / +201.8 / +262.4 ps
+     - +32.6 / +202.7 / +262.6 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +26.5 / +18.5 / +11.9 ps
+     - +26.4 / +19.4 / +12.1 ps
+   * - Cells added, removed, resized, moved
+     - 274, 0, 307, 0
+     - 288, 1, 200, 0
+   * - Repair buffers among the cells added
+     - 4
+     - 18
+   * - Placed cells
+     - 50,758
+     - 50,773
+   * - Equivalence with the RTL
+     - fails (``id`` 0x01, RTL 0x03)
+     - exit 0 (``id`` 0x03)
+
+In the partial run before the change, slack passed and the goals could not
+be judged without the other checks' figures. Its cell counts are from the
+stage's report, and they equal those of the run above, since the stage and
+its start have not changed since then.
+
+The worst setup path at SS is now in base logic (``u_sampler``), at the
+base's +32.6 ps, and the worst path through the change runs from slot 8's
+class flip-flop through a BUFx2 that repair put on its class net (86 ps for
+14 loads) and its ~t3 selector, at +32.8 ps. A larger buffer there or an
+inverter per slot would lift that path, but the base path stays the limit.
+The change leaves 12 cells under the limit of 300, against 26 before.

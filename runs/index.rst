@@ -120,6 +120,26 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,260
      - 50,334, 50,484, 50,758 placed
+   * - eco1 (``id``)
+     - 2fcf220 plus changes
+     - ECO 1 with the ``id`` change on the base layout, sign-off, whole
+     - +33
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,222
+     - 50,486 placed (152 added, 0 moved)
+   * - eco2 (``id``, selectors)
+     - 2fcf220 plus changes
+     - ECO 2 with the ``id`` change and each selector beside its loads, sign-off, whole
+     - +33
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,262
+     - 50,773 placed (288 added, 0 moved)
 
 Records
 -------

@@ -20,35 +20,35 @@ vsu-eco1,bench_cycles,3291
 vsu-eco1,bench_decision_latency_max,7
 vsu-eco1,bench_decisions_per_kcycle,2000
 vsu-eco1,bench_drains_per_kcycle,1000
-vsu-eco1,cell_area_um2,7222.22
+vsu-eco1,cell_area_um2,7222.39
 vsu-eco1,core_area_um2,21179.8
 vsu-eco1,die_area_um2,22490.8
-vsu-eco1,eco_cells_changed,150
+vsu-eco1,eco_cells_changed,152
 vsu-eco1,excepted_endpoints,44
 vsu-eco1,exceptions,10
 vsu-eco1,hold_slack_ns,0.011999
 vsu-eco1,max_delays_ns,1
 vsu-eco1,period_ns,1.111
-vsu-eco1,power_mw,82.0097
-vsu-eco1,setup_slack_ns,0.032607
-vsu-eco1,synth_cells,41698
+vsu-eco1,power_mw,82.0095
+vsu-eco1,setup_slack_ns,0.032606
+vsu-eco1,synth_cells,41686
 vsu-eco1,timed_endpoints,32924
-vsu-eco1,wire_length_um,381938
+vsu-eco1,wire_length_um,381944
 vsu-eco2,bench_cycles,3291
 vsu-eco2,bench_decision_latency_max,7
 vsu-eco2,bench_decisions_per_kcycle,2000
 vsu-eco2,bench_drains_per_kcycle,1000
-vsu-eco2,cell_area_um2,7260.48
+vsu-eco2,cell_area_um2,7261.73
 vsu-eco2,core_area_um2,21179.8
 vsu-eco2,die_area_um2,22490.8
-vsu-eco2,eco_cells_changed,274
+vsu-eco2,eco_cells_changed,288
 vsu-eco2,excepted_endpoints,44
 vsu-eco2,exceptions,10
-vsu-eco2,hold_slack_ns,0.011945
+vsu-eco2,hold_slack_ns,0.012145
 vsu-eco2,max_delays_ns,1
 vsu-eco2,period_ns,1.111
-vsu-eco2,power_mw,82.057
-vsu-eco2,setup_slack_ns,0.016633
-vsu-eco2,synth_cells,42094
+vsu-eco2,power_mw,82.0494
+vsu-eco2,setup_slack_ns,0.032567
+vsu-eco2,synth_cells,41980
 vsu-eco2,timed_endpoints,32948
-vsu-eco2,wire_length_um,398910
+vsu-eco2,wire_length_um,388443
