@@ -110,7 +110,8 @@ change.
 The picture (``runs/eco1.png``, drawn by ``flow/floorplan_picture.tcl`` from
 the revision's final DEF) shows in orange the cells that the stage added or
 resized, beside the two selectors and the pipelines' S1 and S2 registers,
-with the banks, the units' names and the clock trunk.
+with the banks, the units' names and the clock trunk. It was drawn again from the
+layout of commit c489f0e, which also sets ``id``.
 
 Revision number in ``id``
 -------------------------

@@ -146,7 +146,8 @@ mutants caught.
 The picture (``runs/eco2.png``, drawn by ``flow/floorplan_picture.tcl`` from
 the revision's final DEF) shows in orange the cells that the stage added or
 resized: the slots' selectors in the writeback's table, the CXL register and
-its logic beside the configuration registers, and the upsized drivers.
+its logic beside the configuration registers, and the upsized drivers. It was drawn again from the
+layout of commit c489f0e, which also sets ``id``.
 
 Weak points: the setup margin at SS is 16.6 ps, and the rule that chooses
 between upsizing a slot's class driver and a new inverter (90 ps of start
