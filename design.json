@@ -36,15 +36,15 @@
       "+test=workload",
       "+test=backpressure",
       "+test=stride",
-      "+test=close_append",
+      "+test=close_append,line_order",
       "+test=bank_port",
       "+test=store_full",
       "+test=core_reset",
       "+test=fm_reset",
-      "+test=epoch",
       "+test=config",
-      "+test=line_order",
-      "+test=occupancy"
+      "+test=epoch,occupancy",
+      "+test=selection",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,16 +1,14 @@
 diff --git a/design.json b/design.json
-index 8af0c1d..0756d69 100644
+index 93a89c2..6f359fb 100644
 --- a/design.json
 +++ b/design.json
-@@ -41,10 +41,10 @@
-       "+test=store_full",
-       "+test=core_reset",
+@@ -43,8 +43,8 @@
        "+test=fm_reset",
--      "+test=epoch",
        "+test=config",
-       "+test=line_order",
--      "+test=occupancy"
-+      "+test=epoch,occupancy",
+       "+test=epoch,occupancy",
+-      "+test=selection",
+-      "+test=slots"
++      "+test=selection,slots",
 +      "+test=watermark"
      ]
    },
@@ -217,7 +215,7 @@ index 511f66a..20a8a19 100644
      end
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index a30949a..4bd7e98 100644
+index d7f839e..c98847f 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
 @@ -32,7 +32,7 @@ package vsu_model_pkg;
@@ -259,7 +257,7 @@ index a30949a..4bd7e98 100644
            choice.used[w] = 1'b1;
          end else begin
            victim = w;
-@@ -701,6 +706,7 @@ package vsu_model_pkg;
+@@ -708,6 +713,7 @@ package vsu_model_pkg;
      lookup_t   lookup;
      bit [3:0]  enable;
      int        weight;
@@ -267,7 +265,7 @@ index a30949a..4bd7e98 100644
      int        lower;
      int        upper;
      bit [63:0] config_value;
-@@ -743,6 +749,7 @@ package vsu_model_pkg;
+@@ -750,6 +756,7 @@ package vsu_model_pkg;
      int stop;
      int low;
      int high;
@@ -275,7 +273,7 @@ index a30949a..4bd7e98 100644
    } level_window_t;
  
    typedef struct {
-@@ -769,7 +776,6 @@ package vsu_model_pkg;
+@@ -776,7 +783,6 @@ package vsu_model_pkg;
      bounds_event_t bounds_events [$];
      writeback_setting_t writeback_settings [$];
      level_window_t level_windows [$];
@@ -283,17 +281,7 @@ index a30949a..4bd7e98 100644
      int    sampler_switches;
      int    epochs_ended;
      int    epoch_end_edge;
-@@ -802,7 +808,8 @@ package vsu_model_pkg;
-     // Keep the per-slot lists in an associative array. In a fixed array of NUM_BATCHES queues, the
-     // simulator's bounds guard makes push_back replace the whole list when NUM_BATCHES is not a power of two.
-     int slot_fifo [int][$];
--    int line_queue [bit [37:0]][$];
-+    // A local line and a CXL line can share an address, so the class is part of the key.
-+    int line_queue [bit [38:0]][$];
-     alloc_t allocs [$];
-     drain_t drains [$];
-     int allocated_before_edge;
-@@ -855,7 +862,6 @@ package vsu_model_pkg;
+@@ -863,7 +869,6 @@ package vsu_model_pkg;
        edge_now = 0;
        registers = new();
        sampler = new();
@@ -301,7 +289,7 @@ index a30949a..4bd7e98 100644
        sampler_switches = 0;
        epochs_ended = 0;
        epoch_end_edge = -1;
-@@ -1004,8 +1010,7 @@ package vsu_model_pkg;
+@@ -1012,8 +1017,7 @@ package vsu_model_pkg;
      function void level_change(int clock_edge, int old_level, int new_level, int settle_edges);
        level_windows.push_back('{start: clock_edge, stop: clock_edge + settle_edges,
                                  low: (old_level < new_level) ? old_level : new_level,
@@ -311,7 +299,7 @@ index a30949a..4bd7e98 100644
      endfunction
  
      function void level_range(int clock_edge, output int low, output int high);
-@@ -1020,9 +1025,14 @@ package vsu_model_pkg;
+@@ -1028,9 +1032,14 @@ package vsu_model_pkg;
            if (level_windows[i].high > high) high = level_windows[i].high;
          end
        end
@@ -328,7 +316,7 @@ index a30949a..4bd7e98 100644
        end
      endfunction
  
-@@ -1038,6 +1048,7 @@ package vsu_model_pkg;
+@@ -1046,6 +1055,7 @@ package vsu_model_pkg;
        record.lookup = lookup;
        record.enable = registers.enable;
        record.weight = int'(registers.weight);
@@ -336,7 +324,7 @@ index a30949a..4bd7e98 100644
        bounds_in_use(clock_edge, record.lower, record.upper);
        group = sample_group(lookup.set);
        if (group >= 0) begin
-@@ -1356,6 +1367,8 @@ package vsu_model_pkg;
+@@ -1364,6 +1374,8 @@ package vsu_model_pkg;
        int level_high;
        int q_low;
        int q_high;
@@ -345,7 +333,7 @@ index a30949a..4bd7e98 100644
        choice_t first_choice;
        bit have_first;
        bit [7:0] candidates;
-@@ -1367,9 +1380,27 @@ package vsu_model_pkg;
+@@ -1375,9 +1387,27 @@ package vsu_model_pkg;
        q_low = level_low >> 4;
        q_high = level_high >> 4;
        if (!record.enable[3] || (&lookup.valid) == 1'b0 || (candidates & lookup.dirty) == 0) begin
@@ -375,7 +363,7 @@ index a30949a..4bd7e98 100644
          level_loose_checks++;
        end
  
-@@ -1406,10 +1437,10 @@ package vsu_model_pkg;
+@@ -1414,10 +1444,10 @@ package vsu_model_pkg;
  
        have_first = 1'b0;
        foreach (masks[i]) begin
@@ -388,7 +376,7 @@ index a30949a..4bd7e98 100644
            if (!have_first) begin
              first_choice = choice;
              have_first = 1'b1;
-@@ -1422,10 +1453,10 @@ package vsu_model_pkg;
+@@ -1430,10 +1460,10 @@ package vsu_model_pkg;
        end
  
        if (good.size() == 0) begin
@@ -401,93 +389,20 @@ index a30949a..4bd7e98 100644
          return;
        end
  
-@@ -1463,7 +1494,7 @@ package vsu_model_pkg;
-       next_id++;
-       outstanding[descriptor.id] = descriptor;
-       slot_fifo[slot].push_back(descriptor.id);
--      line_queue[descriptor.line].push_back(descriptor.id);
-+      line_queue[{descriptor.cxl_home, descriptor.line}].push_back(descriptor.id);
-       created_total++;
-       if (trace_descriptors) begin
-         $display("descriptor %0d made at edge %0d on channel %0d: line %010h class %0b batch %0d", descriptor.id,
-@@ -1505,12 +1536,14 @@ package vsu_model_pkg;
-     // one descriptor that left at the writeback port
-     function void take_drain(drain_t drain, bit strict);
-       bit [37:0] line;
-+      bit [38:0] key;
-       int slot;
-       int id;
-       bit last;
-       descriptor_t descriptor;
- 
-       line = drain.data[37:0];
-+      key = drain.data[38:0];
-       slot = int'(drain.data[43:39]);
-       last = drain.data[44];
-       edge_now = drain.clock_edge;
-@@ -1528,7 +1561,7 @@ package vsu_model_pkg;
- 
-       if (!chunk_active) begin
-         int position;
--        if (!line_queue.exists(line) || line_queue[line].size() == 0) begin
-+        if (!line_queue.exists(key) || line_queue[key].size() == 0) begin
-           if (strict) begin
-             fail($sformatf("descriptor that no decision created: %s", describe_data(drain.data)));
-           end else begin
-@@ -1536,7 +1569,7 @@ package vsu_model_pkg;
-           end
-           return;
-         end
--        id = line_queue[line][0];
-+        id = line_queue[key][0];
-         position = -1;
-         foreach (slot_fifo[slot][i]) begin
-           if (slot_fifo[slot][i] == id) position = i;
-@@ -1561,24 +1594,25 @@ package vsu_model_pkg;
- 
-       id = chunk_remaining.pop_front();
-       descriptor = outstanding[id];
-+      key = {descriptor.cxl_home, descriptor.line};
-       if (descriptor.line != line || descriptor.cxl_home != drain.data[38] || descriptor.slot != slot ||
-           last != (chunk_remaining.size() == 0)) begin
-         fail($sformatf("descriptor %s, expected line %010h class %0b batch %0d last %0b", describe_data(drain.data),
-                        descriptor.line, descriptor.cxl_home, descriptor.slot, chunk_remaining.size() == 0));
-       end
--      if (line_queue[descriptor.line].size() == 0 || line_queue[descriptor.line][0] != id) begin
-+      if (line_queue[key].size() == 0 || line_queue[key][0] != id) begin
-         fail($sformatf("descriptor %s left ahead of an older writeback of its line", describe_data(drain.data)));
-       end
- 
-       // retire it
--      for (int i = 0; i < line_queue[descriptor.line].size(); i++) begin
--        if (line_queue[descriptor.line][i] == id) begin
--          line_queue[descriptor.line].delete(i);
-+      for (int i = 0; i < line_queue[key].size(); i++) begin
-+        if (line_queue[key][i] == id) begin
-+          line_queue[key].delete(i);
-           break;
-         end
-       end
--      if (line_queue[descriptor.line].size() == 0) begin
--        line_queue.delete(descriptor.line);
-+      if (line_queue[key].size() == 0) begin
-+        line_queue.delete(key);
-       end
-       for (int i = 0; i < slot_fifo[descriptor.slot].size(); i++) begin
-         if (slot_fifo[descriptor.slot][i] == id) begin
 diff --git a/tb/vsu_tb.sv b/tb/vsu_tb.sv
-index 2dc9499..cf3ca9d 100644
+index 9d2f237..13178b8 100644
 --- a/tb/vsu_tb.sv
 +++ b/tb/vsu_tb.sv
-@@ -195,6 +195,7 @@ module vsu_tb;
-   vsu_stimulus stimulus = new();
-   int       edge_count = 0;
-   int       watchdog_edges = 20000;
-+  int       test_start_edge = 0;
-   bit       checks_on = 1'b0;
-   bit       in_reset = 1'b1;
-   int       release_edge = 0;
-@@ -234,6 +235,7 @@ module vsu_tb;
+@@ -140,7 +140,7 @@ module vsu_tb;
+   localparam real SAMPLE_LEAD = 0.05;
+ 
+   // id as the interface guide gives it for this revision
+-  localparam bit [63:0] ID_EXPECTED = 64'h5653_5531_0000_1401;
++  localparam bit [63:0] ID_EXPECTED = 64'h5653_5531_0000_1402;
+ 
+   // Ports
+ 
+@@ -238,6 +238,7 @@ module vsu_tb;
    int         next_token = 1;
    bit [63:0]  replies [int];
    bit [79:0]  decision_words [int];
@@ -495,7 +410,7 @@ index 2dc9499..cf3ca9d 100644
    int         status_levels [$];
  
    // port history
-@@ -659,11 +661,13 @@ module vsu_tb;
+@@ -685,11 +686,13 @@ module vsu_tb;
      take1 = lk1_valid && lk1_ready;
      model.accept_edge(clock_edge, take0, lk0_data, take1, lk1_data);
      if (take0) begin
@@ -509,7 +424,7 @@ index 2dc9499..cf3ca9d 100644
        flight[1].push_back(offer_request[1]);
        offer_valid[1] = 1'b0;
        accepted[1]++;
-@@ -816,10 +820,13 @@ module vsu_tb;
+@@ -844,10 +847,13 @@ module vsu_tb;
      #0.4;
      fm_rst_n = 1'b0;
      start = edge_count;
@@ -524,16 +439,7 @@ index 2dc9499..cf3ca9d 100644
      $display("[edge %0d] fm_rst_n held for %0d fm_clk cycles from edge %0d", edge_count, hold_cycles, start);
    endtask
  
-@@ -898,7 +905,7 @@ module vsu_tb;
-   initial begin
-     forever begin
-       @(drive_event);
--      if (edge_count >= watchdog_edges) begin
-+      if (edge_count - test_start_edge >= watchdog_edges) begin
-         fail($sformatf("watchdog: the run passed %0d cycles", watchdog_edges));
-         $display("BENCH FAIL");
-         $finish;
-@@ -2251,6 +2258,364 @@ module vsu_tb;
+@@ -3003,6 +3009,364 @@ module vsu_tb;
      wait_quiet();
    endtask
  
@@ -898,55 +804,11 @@ index 2dc9499..cf3ca9d 100644
    // Dispatch
  
    initial begin
-@@ -2269,7 +2634,35 @@ module vsu_tb;
-       cycle_loop();
-     join_none
-     start_reset();
--    case (test_name)
-+
-+    // run a list of tests, each from a core reset
-+    begin
-+      string names [$];
-+      int from;
-+      from = 0;
-+      for (int i = 0; i <= test_name.len(); i++) begin
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          names.push_back(test_name.substr(from, i - 1));
-+          from = i + 1;
-+        end
-+      end
-+      foreach (names[i]) begin
-+        if (i > 0) begin
-+          drain_all();
-+          $display("[edge %0d] core reset before test %s", edge_count, names[i]);
-+          pulse_core_reset(12);
-+          wait_ready();
-+          status_levels.delete();
-+        end
-+        test_start_edge = edge_count;
-+        run_test(names[i]);
-+      end
-+    end
-+    finish_run();
-+  end
-+
-+  task automatic run_test(string name);
-+    case (name)
-       "workload": test_workload();
-       "backpressure": test_backpressure();
-       "stride": test_stride();
-@@ -2282,11 +2675,11 @@ module vsu_tb;
-       "config": test_config();
-       "line_order": test_line_order();
+@@ -3065,6 +3429,7 @@ module vsu_tb;
        "occupancy": test_occupancy();
+       "selection": test_selection();
+       "slots": test_slots();
 +      "watermark": test_watermark();
        default: begin
--        fail($sformatf("unknown test %s", test_name));
-+        fail($sformatf("unknown test %s", name));
+         fail($sformatf("unknown test %s", name));
        end
-     endcase
--    finish_run();
--  end
-+  endtask
- 
- endmodule

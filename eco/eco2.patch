@@ -1,20 +1,17 @@
 diff --git a/design.json b/design.json
-index 0756d69..554ebf5 100644
+index 6f359fb..d8a7c92 100644
 --- a/design.json
 +++ b/design.json
-@@ -36,15 +36,15 @@
-       "+test=workload",
-       "+test=backpressure",
-       "+test=stride",
--      "+test=close_append",
+@@ -39,12 +39,12 @@
+       "+test=close_append,line_order",
        "+test=bank_port",
        "+test=store_full",
-       "+test=core_reset",
-       "+test=fm_reset",
+-      "+test=core_reset",
+-      "+test=fm_reset",
++      "+test=core_reset,fm_reset",
        "+test=config",
--      "+test=line_order",
-+      "+test=close_append,line_order",
        "+test=epoch,occupancy",
+       "+test=selection,slots",
 -      "+test=watermark"
 +      "+test=watermark",
 +      "+test=thresholds"
@@ -179,7 +176,7 @@ index ce13e96..f1e6c92 100644
      further_pick = (closed_count_q <= 6'(QUEUE_DEPTH - RESERVE - 1)) ? oldest_slot(due, older) : '0;
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index 4bd7e98..7f723c1 100644
+index c98847f..d35cbfe 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
 @@ -29,10 +29,12 @@ package vsu_model_pkg;
@@ -275,9 +272,9 @@ index 4bd7e98..7f723c1 100644
 -          eligible = !eligible_only || slot[s].count >= threshold ||
 +          eligible = !eligible_only || slot[s].count >= threshold[slot[s].cxl_home] ||
                       (clock_edge - 1 - slot[s].open_edge) >= age_limit + delta;
-           if (eligible && (best < 0 || slot[s].open_edge < slot[best].open_edge)) begin
+           if (eligible && (best < 0 || saturated_age(s, clock_edge) > saturated_age(best, clock_edge))) begin
              best = s;
-@@ -594,7 +604,7 @@ package vsu_model_pkg;
+@@ -601,7 +611,7 @@ package vsu_model_pkg;
      endfunction
  
      // run one edge of allocation and closes, and return 0 when an observed slot disagrees
@@ -286,7 +283,7 @@ index 4bd7e98..7f723c1 100644
        bit [NUM_BATCHES-1:0] free_before;
        bit [NUM_BATCHES-1:0] taken;
        bit [NUM_BATCHES-1:0] opened;
-@@ -660,7 +670,7 @@ package vsu_model_pkg;
+@@ -667,7 +677,7 @@ package vsu_model_pkg;
                if (j < k && used_slot[j] >= 0) exclude[used_slot[j]] = 1'b1;
              end
              exclude |= opened;
@@ -295,7 +292,7 @@ index 4bd7e98..7f723c1 100644
              if (target < 0) begin
                return 1'b0;
              end
-@@ -679,7 +689,7 @@ package vsu_model_pkg;
+@@ -686,7 +696,7 @@ package vsu_model_pkg;
        // count closes after both appends
        for (int s = 0; s < NUM_BATCHES; s++) begin
          if (append_inst[s] >= 0 && slot[s].open && slot[s].inst == append_inst[s] &&
@@ -304,7 +301,7 @@ index 4bd7e98..7f723c1 100644
            edge_closes.push_back(close_record(s, clock_edge, append_low[s], append_high[s]));
            slot[s].open = 1'b0;
          end
-@@ -740,7 +750,8 @@ package vsu_model_pkg;
+@@ -747,7 +757,8 @@ package vsu_model_pkg;
  
    typedef struct {
      int clock_edge;
@@ -314,7 +311,7 @@ index 4bd7e98..7f723c1 100644
      int age_limit;
    } writeback_setting_t;
  
-@@ -921,7 +932,7 @@ package vsu_model_pkg;
+@@ -928,7 +939,7 @@ package vsu_model_pkg;
        bounds_events.delete();
        add_bounds_event(-1000000, 0, 8, 1'b1);
        writeback_settings.delete();
@@ -323,7 +320,7 @@ index 4bd7e98..7f723c1 100644
        for (int c = 0; c < 2; c++) begin
          entries[c].delete();
          pending[c].delete();
-@@ -992,12 +1003,15 @@ package vsu_model_pkg;
+@@ -999,12 +1010,15 @@ package vsu_model_pkg;
        end
      endfunction
  
@@ -342,7 +339,7 @@ index 4bd7e98..7f723c1 100644
            age_limit = writeback_settings[i].age_limit;
          end
        end
-@@ -1129,8 +1143,10 @@ package vsu_model_pkg;
+@@ -1136,8 +1150,10 @@ package vsu_model_pkg;
        if (addr == REG_BOUNDS) begin
          add_bounds_event(clock_edge + 1, int'(registers.lower), int'(registers.upper), 1'b1);
        end
@@ -355,7 +352,7 @@ index 4bd7e98..7f723c1 100644
                                         age_limit: int'(registers.age_limit)});
        end
      endfunction
-@@ -1753,7 +1769,7 @@ package vsu_model_pkg;
+@@ -1760,7 +1776,7 @@ package vsu_model_pkg;
  
      function void process_edge(int clock_edge);
        alloc_t edge_allocs [$];
@@ -364,7 +361,7 @@ index 4bd7e98..7f723c1 100644
        int age_limit;
        int used_high;
        bit all_high;
-@@ -1810,7 +1826,7 @@ package vsu_model_pkg;
+@@ -1817,7 +1833,7 @@ package vsu_model_pkg;
            if (room != 2) states[i].denied_left = -1;
            shortage = shortage_state(states[i], clock_edge, used_high);
            regular = states[i].oldest(clock_edge, 1'b1, threshold, age_limit, '0);
@@ -374,10 +371,19 @@ index 4bd7e98..7f723c1 100644
              if (shortage == 1) begin
                options.push_back(any);
 diff --git a/tb/vsu_tb.sv b/tb/vsu_tb.sv
-index cf3ca9d..860d2d8 100644
+index 13178b8..9c54bc1 100644
 --- a/tb/vsu_tb.sv
 +++ b/tb/vsu_tb.sv
-@@ -244,6 +244,7 @@ module vsu_tb;
+@@ -140,7 +140,7 @@ module vsu_tb;
+   localparam real SAMPLE_LEAD = 0.05;
+ 
+   // id as the interface guide gives it for this revision
+-  localparam bit [63:0] ID_EXPECTED = 64'h5653_5531_0000_1402;
++  localparam bit [63:0] ID_EXPECTED = 64'h5653_5531_0000_1403;
+ 
+   // Ports
+ 
+@@ -247,6 +247,7 @@ module vsu_tb;
    bit         wb_in_batch = 1'b0;
    int         accepted [2] = '{0, 0};
    int         transfer_edges [$];
@@ -385,15 +391,15 @@ index cf3ca9d..860d2d8 100644
    int         ready_low_edges = 0;
    int         ready_fall_edge = -1;
    int         ready_rise_edge = -1;
-@@ -713,6 +714,7 @@ module vsu_tb;
+@@ -738,6 +739,7 @@ module vsu_tb;
      if (transfer) begin
        model.drain_seen(clock_edge, wb_data);
        transfer_edges.push_back(clock_edge);
 +      transfer_words.push_back(wb_data);
        wb_in_batch = !wb_data[44];
+       check_batch_line(wb_data);
      end else if (!wb_ready) begin
-       wb_in_batch = 1'b0;
-@@ -2044,8 +2046,9 @@ module vsu_tb;
+@@ -2221,8 +2223,9 @@ module vsu_tb;
      config_write(8'h85, 64'd3);
      config_read(REG_WEIGHT, value);
      expect_equal("weight after refused writes", int'(value), 4);
@@ -404,7 +410,7 @@ index cf3ca9d..860d2d8 100644
  
      // change settings under lookups in flight on both channels
      $display("[edge %0d] settings written under lookups in flight", edge_count);
-@@ -2616,6 +2619,340 @@ module vsu_tb;
+@@ -3367,6 +3370,340 @@ module vsu_tb;
      wait_edges(100);
    endtask
  
@@ -745,9 +751,9 @@ index cf3ca9d..860d2d8 100644
    // Dispatch
  
    initial begin
-@@ -2676,6 +3013,7 @@ module vsu_tb;
-       "line_order": test_line_order();
-       "occupancy": test_occupancy();
+@@ -3430,6 +3767,7 @@ module vsu_tb;
+       "selection": test_selection();
+       "slots": test_slots();
        "watermark": test_watermark();
 +      "thresholds": test_thresholds();
        default: begin

@@ -159,3 +159,4 @@ Records
    own-checks
    handoff-sdc
    eco-room
+   mutants

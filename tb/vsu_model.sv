@@ -558,12 +558,19 @@ package vsu_model_pkg;
           bit eligible;
           eligible = !eligible_only || slot[s].count >= threshold ||
                      (clock_edge - 1 - slot[s].open_edge) >= age_limit + delta;
-          if (eligible && (best < 0 || slot[s].open_edge < slot[best].open_edge)) begin
+          if (eligible && (best < 0 || saturated_age(s, clock_edge) > saturated_age(best, clock_edge))) begin
             best = s;
           end
         end
       end
       return best;
+    endfunction
+
+    // The age of a batch stops at 65535, and then equal ages go to the lower slot.
+    function int saturated_age(int s, int clock_edge);
+      int age;
+      age = clock_edge - 1 - slot[s].open_edge - delta;
+      return (age > 65535) ? 65535 : age;
     endfunction
 
     function void open_slot(int s, alloc_t alloc);
@@ -802,7 +809,8 @@ package vsu_model_pkg;
     // Keep the per-slot lists in an associative array. In a fixed array of NUM_BATCHES queues, the
     // simulator's bounds guard makes push_back replace the whole list when NUM_BATCHES is not a power of two.
     int slot_fifo [int][$];
-    int line_queue [bit [37:0]][$];
+    // A local line and a CXL line can share an address, so the class is part of the key.
+    int line_queue [bit [38:0]][$];
     alloc_t allocs [$];
     drain_t drains [$];
     int allocated_before_edge;
@@ -1463,7 +1471,7 @@ package vsu_model_pkg;
       next_id++;
       outstanding[descriptor.id] = descriptor;
       slot_fifo[slot].push_back(descriptor.id);
-      line_queue[descriptor.line].push_back(descriptor.id);
+      line_queue[{descriptor.cxl_home, descriptor.line}].push_back(descriptor.id);
       created_total++;
       if (trace_descriptors) begin
         $display("descriptor %0d made at edge %0d on channel %0d: line %010h class %0b batch %0d", descriptor.id,
@@ -1505,12 +1513,14 @@ package vsu_model_pkg;
     // one descriptor that left at the writeback port
     function void take_drain(drain_t drain, bit strict);
       bit [37:0] line;
+      bit [38:0] key;
       int slot;
       int id;
       bit last;
       descriptor_t descriptor;
 
       line = drain.data[37:0];
+      key = drain.data[38:0];
       slot = int'(drain.data[43:39]);
       last = drain.data[44];
       edge_now = drain.clock_edge;
@@ -1528,7 +1538,7 @@ package vsu_model_pkg;
 
       if (!chunk_active) begin
         int position;
-        if (!line_queue.exists(line) || line_queue[line].size() == 0) begin
+        if (!line_queue.exists(key) || line_queue[key].size() == 0) begin
           if (strict) begin
             fail($sformatf("descriptor that no decision created: %s", describe_data(drain.data)));
           end else begin
@@ -1536,7 +1546,7 @@ package vsu_model_pkg;
           end
           return;
         end
-        id = line_queue[line][0];
+        id = line_queue[key][0];
         position = -1;
         foreach (slot_fifo[slot][i]) begin
           if (slot_fifo[slot][i] == id) position = i;
@@ -1561,24 +1571,25 @@ package vsu_model_pkg;
 
       id = chunk_remaining.pop_front();
       descriptor = outstanding[id];
+      key = {descriptor.cxl_home, descriptor.line};
       if (descriptor.line != line || descriptor.cxl_home != drain.data[38] || descriptor.slot != slot ||
           last != (chunk_remaining.size() == 0)) begin
         fail($sformatf("descriptor %s, expected line %010h class %0b batch %0d last %0b", describe_data(drain.data),
                        descriptor.line, descriptor.cxl_home, descriptor.slot, chunk_remaining.size() == 0));
       end
-      if (line_queue[descriptor.line].size() == 0 || line_queue[descriptor.line][0] != id) begin
+      if (line_queue[key].size() == 0 || line_queue[key][0] != id) begin
         fail($sformatf("descriptor %s left ahead of an older writeback of its line", describe_data(drain.data)));
       end
 
       // retire it
-      for (int i = 0; i < line_queue[descriptor.line].size(); i++) begin
-        if (line_queue[descriptor.line][i] == id) begin
-          line_queue[descriptor.line].delete(i);
+      for (int i = 0; i < line_queue[key].size(); i++) begin
+        if (line_queue[key][i] == id) begin
+          line_queue[key].delete(i);
           break;
         end
       end
-      if (line_queue[descriptor.line].size() == 0) begin
-        line_queue.delete(descriptor.line);
+      if (line_queue[key].size() == 0) begin
+        line_queue.delete(key);
       end
       for (int i = 0; i < slot_fifo[descriptor.slot].size(); i++) begin
         if (slot_fifo[descriptor.slot][i] == id) begin

@@ -139,6 +139,9 @@ module vsu_tb;
   localparam real DRIVE_DELAY = 0.2;
   localparam real SAMPLE_LEAD = 0.05;
 
+  // id as the interface guide gives it for this revision
+  localparam bit [63:0] ID_EXPECTED = 64'h5653_5531_0000_1401;
+
   // Ports
 
   logic         core_clk = 1'b0;
@@ -195,6 +198,7 @@ module vsu_tb;
   vsu_stimulus stimulus = new();
   int       edge_count = 0;
   int       watchdog_edges = 20000;
+  int       test_start_edge = 0;
   bit       checks_on = 1'b0;
   bit       in_reset = 1'b1;
   int       release_edge = 0;
@@ -248,6 +252,11 @@ module vsu_tb;
   int         ready_falls = 0;
   bit         ready_seen = 1'b0;
   int         chance_checks = 0;
+  int         protected_checks = 0;
+  int         protected_done = 0;
+  int         status_edges [$];
+  bit         batch_lines [bit [37:0]];
+  int         batch_slot = -1;
 
   // workload figures
   int         window_start = -1;
@@ -519,6 +528,7 @@ module vsu_tb;
       replies[request.token] = word[63:0];
       if (word[79:78] == KIND_CONFIG && word[71:64] == REG_STATUS) begin
         status_levels.push_back(int'(word[6:0]));
+        status_edges.push_back(edge_count);
       end
       return;
     end
@@ -604,6 +614,22 @@ module vsu_tb;
       sample_ports(edge_count + 1);
     end
   endtask
+
+  // check that a batch holds each line once and keeps one slot number
+  function automatic void check_batch_line(bit [63:0] data);
+    if (batch_lines.num() > 0 && int'(data[43:39]) != batch_slot) begin
+      fail($sformatf("descriptor of batch slot %0d in the middle of a batch of slot %0d", data[43:39], batch_slot));
+    end
+    if (batch_lines.exists(data[37:0])) begin
+      fail($sformatf("line %010h left twice in one batch of slot %0d", data[37:0], data[43:39]));
+    end
+    batch_lines[data[37:0]] = 1'b1;
+    batch_slot = int'(data[43:39]);
+    if (data[44]) begin
+      batch_lines.delete();
+      drained_batches.push_back(batch_slot);
+    end
+  endfunction
 
   function automatic void sample_ports(int clock_edge);
     bit take0;
@@ -710,6 +736,7 @@ module vsu_tb;
       model.drain_seen(clock_edge, wb_data);
       transfer_edges.push_back(clock_edge);
       wb_in_batch = !wb_data[44];
+      check_batch_line(wb_data);
     end else if (!wb_ready) begin
       wb_in_batch = 1'b0;
     end
@@ -790,6 +817,7 @@ module vsu_tb;
     ready_seen = 1'b0;
     wb_waiting = 1'b0;
     wb_in_batch = 1'b0;
+    batch_lines.delete();
     level_now = int'(wq_level);
     model.level_change(edge_count - hold_edges, 0, level_now, hold_edges + 40);
     $display("[edge %0d] core_rst_n released with lk0_valid %b lk1_valid %b", edge_count, lk0_valid, lk1_valid);
@@ -898,7 +926,7 @@ module vsu_tb;
   initial begin
     forever begin
       @(drive_event);
-      if (edge_count >= watchdog_edges) begin
+      if (edge_count - test_start_edge >= watchdog_edges) begin
         fail($sformatf("watchdog: the run passed %0d cycles", watchdog_edges));
         $display("BENCH FAIL");
         $finish;
@@ -1662,6 +1690,71 @@ module vsu_tb;
     drain_all();
   endtask
 
+  // Fill the store from empty with one allocation per edge and wb_ready low, with the descriptors of the given
+  // phase, which share one bank, in rows that close at 32 and the rest in rows that stay open. Both channels then
+  // allocate while the closed rows drain. A drain that freed an entry of another bank would let that entry be taken
+  // again while its descriptor still waits. Start from a core reset, so that no entry has drained before.
+  task automatic drain_one_bank(int phase, bit [16:0] group_base);
+    bit [15:0] tag;
+    int kept_rows;
+    int kept_count;
+    int passing_rows;
+    int passing_count;
+    pulse_core_reset(12);
+    wait_ready();
+    config_write(REG_THRESHOLD, 32);
+    config_write(REG_AGE_LIMIT, 65535);
+    wait_quiet();
+    $display("[edge %0d] every fourth descriptor from phase %0d drains while both channels allocate", edge_count,
+             phase);
+    tag = fresh_tag();
+    kept_rows = 0;
+    kept_count = 0;
+    passing_rows = 0;
+    passing_count = 0;
+    wb_ready_next = 1'b0;
+    for (int position = 0; position < 256; position++) begin
+      bit [16:0] group;
+      int index;
+      int channel;
+      if (position % 4 == phase) begin
+        if (passing_count == 32) begin
+          passing_rows++;
+          passing_count = 0;
+        end
+        group = group_base + 17'h40 + 17'(passing_rows);
+        index = passing_count;
+        passing_count++;
+      end else begin
+        if (kept_count == 28) begin
+          kept_rows++;
+          kept_count = 0;
+        end
+        group = group_base + 17'(kept_rows);
+        index = kept_count;
+        kept_count++;
+      end
+      channel = index % 2;
+      post(channel, row_victim(channel, group, index / 2, tag, 1'b0));
+      forever begin
+        @(drive_event);
+        if (!offer_valid[channel]) break;
+      end
+    end
+    wait_quiet();
+    wb_ready_next = 1'b1;
+    fork
+      for (int index = 0; index < 64; index++) begin
+        send(0, row_victim(0, group_base + 17'h80 + 17'(index / 14), index % 14, tag, 1'b0));
+      end
+      for (int index = 0; index < 64; index++) begin
+        send(1, row_victim(1, group_base + 17'h90 + 17'(index / 14), index % 14, tag, 1'b0));
+      end
+    join
+    wait_quiet();
+    drain_all();
+  endtask
+
   task automatic test_store_full();
     int first_fall;
     int resume;
@@ -1720,22 +1813,15 @@ module vsu_tb;
     for (int phase = 0; phase < 4; phase++) begin
       one_bank_short(phase, 17'h0C000 + 17'(phase) * 17'h100);
     end
+    for (int phase = 0; phase < 4; phase++) begin
+      drain_one_bank(phase, 17'h0E800 + 17'(phase) * 17'h100);
+    end
 
-    // keep one batch open past the largest age limit
-    $display("[edge %0d] one batch open with age limit 65535", edge_count);
-    send_wait(0, row_victim(0, 17'h0C800, 0, fresh_tag(), 1'b0), word);
-    open_edge = edge_count - 2;
-    transfers = transfer_edges.size();
-    forever begin
-      @(drive_event);
-      if (transfer_edges.size() > transfers || edge_count > open_edge + 66000) break;
-    end
-    if (transfer_edges.size() == transfers) begin
-      fail("the batch never closed with age limit 65535");
-    end else begin
-      $display("[edge %0d] the batch left %0d cycles after it opened", edge_count, transfer_edges[transfers] - open_edge);
-      if (transfer_edges[transfers] - open_edge < 65535) fail("the batch closed before its age reached 65535");
-    end
+    // reset with the store full, then fill it again
+    reset_full_store();
+
+    // keep one batch open past the largest age limit, and nineteen more until their ages saturate
+    saturated_batches();
     config_write(REG_AGE_LIMIT, 1024);
   endtask
 
@@ -1784,6 +1870,8 @@ module vsu_tb;
   endtask
 
   // Far-memory reset in mid-traffic
+
+  int held_levels [$] = '{37, 38, 1, 127, 64, 63, 85, 42, 0, 101};
 
   task automatic test_fm_reset();
     bit [20:0] pool [$];
@@ -1840,6 +1928,33 @@ module vsu_tb;
     if (ready_low_edges != low_before) begin
       fail($sformatf("lkN_ready fell for %0d cycles around fm_rst_n", ready_low_edges - low_before));
     end
+
+    // Allow a read a jump of 12 beyond one step per fm_clk cycle, because the level in use takes a new value only
+    // when two synchronized codes agree and then catches up.
+    for (int i = 1; i < status_levels.size(); i++) begin
+      real allowed;
+      allowed = real'(status_edges[i] - status_edges[i - 1]) * core_period / FM_PERIOD + 12.0;
+      if (real'(status_levels[i] - status_levels[i - 1]) > allowed) begin
+        fail($sformatf("level in use rose from %0d to %0d in %0d cycles", status_levels[i - 1], status_levels[i],
+                       status_edges[i] - status_edges[i - 1]));
+      end
+    end
+
+    // hold levels of every bit pattern and read each back
+    foreach (held_levels[i]) begin
+      int settle;
+      bit [63:0] value;
+      settle = ((held_levels[i] > int'(wq_level)) ? held_levels[i] - int'(wq_level) : int'(wq_level) - held_levels[i]);
+      set_wq_level(held_levels[i]);
+      wait_edges((settle * 9) / 8 + 30);
+      for (int k = 0; k < 3; k++) begin
+        config_read(REG_STATUS, value);
+        if (int'(value[6:0]) != held_levels[i]) begin
+          fail($sformatf("level in use %0d with wq_level held at %0d", value[6:0], held_levels[i]));
+        end
+      end
+    end
+    $display("[edge %0d] %0d held levels read back", edge_count, held_levels.size());
   endtask
 
   // Epoch boundaries
@@ -1861,7 +1976,7 @@ module vsu_tb;
     request_t request [2];
     bit only_channel0;
 
-    watchdog_edges = 5000;
+    watchdog_edges = 8000;
     config_write(REG_EPOCH, 64);
     wait_quiet();
     probes = 0;
@@ -1956,6 +2071,61 @@ module vsu_tb;
     wait_quiet();
     $display("[edge %0d] %0d epochs ended, %0d bound switches, %0d probes", edge_count, model.epochs_ended,
              model.sampler_switches, probes);
+
+    // random accesses per group, with the bounds in use read back after each switch
+    for (int round = 0; round < 30; round++) begin
+      int ended;
+      request_t group_queue [2][$];
+      bit [63:0] status;
+      config_write(REG_WEIGHT, 64'(random_below(16)));
+      for (int g = 0; g < 5; g++) begin
+        int accesses;
+        accesses = random_below(7);
+        for (int k = 0; k < accesses; k++) begin
+          int c;
+          c = random_below(2);
+          if (percent(40)) begin
+            group_queue[c].push_back(hit(sample_set(g, samples), random_below(8), 1'b0));
+          end else begin
+            group_queue[c].push_back(miss(sample_set(g, samples), fresh_tag(), percent(50), 1'b0));
+          end
+          samples++;
+        end
+      end
+      ended = model.epochs_ended;
+      while (model.epochs_ended == ended) begin
+        forever begin
+          @(drive_event);
+          if (!offer_valid[0] && !offer_valid[1]) break;
+        end
+
+        // start the next epoch with a sample access of channel 1 at the edge that ends this one
+        if (model.sampler.count == int'(model.registers.epoch) - 1 && percent(50)) begin
+          group_queue[1].push_front(miss(sample_set(random_below(5), samples), fresh_tag(), percent(50), 1'b0));
+          samples++;
+        end
+        for (int c = 0; c < 2; c++) begin
+          if (group_queue[c].size() > 0 && percent(60)) begin
+            request[c] = group_queue[c].pop_front();
+          end else begin
+            bit [20:0] set;
+            set = probe_set(probes);
+            probes++;
+            define_lines(c, set, class_lines(8'b0011_1111, 8'h00));
+            request[c] = miss(set, fresh_tag(), probes % 3 == 0, 1'b0);
+          end
+          if (!lines[c].exists(request[c].set)) begin
+            define_lines(c, request[c].set, class_lines(8'b0000_1111, 8'h00));
+          end
+          post(c, request[c]);
+        end
+      end
+      while (edge_count < model.epoch_end_edge + 18) @(drive_event);
+      config_read(REG_STATUS, status);
+    end
+    wait_quiet();
+    $display("[edge %0d] %0d epochs ended, %0d bound switches after the random epochs", edge_count,
+             model.epochs_ended, model.sampler_switches);
   endtask
 
   // Configuration registers
@@ -1979,6 +2149,14 @@ module vsu_tb;
     end
     config_read(8'h10, value);
     config_read(8'hFF, value);
+
+    // check id against the value of this revision
+    config_read(REG_ID, value);
+    if (value != ID_EXPECTED) begin
+      fail($sformatf("id reads %016h, expected %016h", value, ID_EXPECTED));
+    end else begin
+      $display("[edge %0d] id %016h as expected", edge_count, value);
+    end
 
     // write values to clamp, with the field bits taken first
     $display("[edge %0d] writes, clamping and read-only addresses", edge_count);
@@ -2171,6 +2349,580 @@ module vsu_tb;
     wait_edges(40);
   endtask
 
+  // Lookups with invalid ways, all candidates protected, and the state bypass
+
+  // pick a set of the group whose state lives in the given bank
+  function automatic bit [20:0] banked_set(bit [16:0] group, int low, int bank);
+    bit [20:0] set;
+    set = {group, 4'(low)};
+    set[1:0] = 2'd0;
+    set[1:0] = 2'(state_bank(set) ^ bank);
+    return set;
+  endfunction
+
+  // take mixed lines and leave some ways empty
+  function automatic lines_t sparse_lines(int tag_base, int tag_span);
+    lines_t content;
+    int empty_pct;
+    content = mixed_lines(tag_base, tag_span, 50, 50);
+    empty_pct = (random_below(4) == 0) ? 90 : 30;
+    for (int w = 0; w < 8; w++) begin
+      if (percent(empty_pct)) content.valid[w] = 1'b0;
+    end
+    return content;
+  endfunction
+
+  // offer random misses and hits on sets that are refilled with empty ways now and then
+  task automatic sparse_traffic(int channel, bit [20:0] pool [$], int stop_edge);
+    while (edge_count < stop_edge) begin
+      bit [20:0] set;
+      request_t request;
+      lines_t content;
+      forever begin
+        @(drive_event);
+        set = pool[random_below(pool.size())];
+        if (!offer_valid[channel] && set_free(channel, set)) break;
+      end
+      if (!lines[channel].exists(set) || percent(25)) begin
+        content = sparse_lines(16'h0900, 40);
+        if (lines[channel].exists(set)) content.age = lines[channel][set].age;
+        define_lines(channel, set, content);
+      end
+      content = lines[channel][set];
+      if (content.valid != 0 && percent(25)) begin
+        int way;
+        way = random_below(8);
+        while (!content.valid[way]) way = (way + 1) % 8;
+        request = hit(set, way, percent(30));
+      end else begin
+        request = miss(set, absent_tag(channel, set, 16'h0900, 40), percent(50), percent(50));
+      end
+      request.scramble = percent(10);
+      post(channel, request);
+    end
+  endtask
+
+  // Fill the ways of a set in the given order through misses that each find one empty way, so that every way ends
+  // with its chance bit set and the first one filled is the oldest. The next miss finds every candidate protected.
+  task automatic fill_in_order(int channel, bit [20:0] set, int order [8], output bit held);
+    bit [79:0] word;
+    held = 1'b1;
+    foreach (order[k]) begin
+      lines_t content;
+      content = lines[channel][set];
+      for (int w = 0; w < 8; w++) begin
+        content.valid[w] = (w != order[k]);
+        content.dirty[w] = 1'b1;
+        content.cxl[w] = 1'b1;
+      end
+      lines[channel][set] = content;
+      send_wait(channel, miss(set, fresh_tag(), 1'b1, 1'b1), word);
+      if (int'(word[72:70]) != order[k] || word[69]) begin
+        fail($sformatf("channel %0d set %06h: miss with only way %0d empty took way %0d (valid %0b)", channel, set,
+                       order[k], word[72:70], word[69]));
+      end
+      if (k > 0 && !word[73]) held = 1'b0;
+    end
+  endtask
+
+  // miss on a set whose candidates are all protected, with the oldest way first and the next oldest second
+  task automatic protected_pairs(int channel, int first_way, int set_index);
+    bit [20:0] set;
+    set = banked_set(17'h0D000 + 17'(channel * 64 + set_index), set_index, set_index % 4);
+    define_lines(channel, set, class_lines(8'hFF, 8'hFF));
+    for (int second_way = 0; second_way < 8; second_way++) begin
+      int order [8];
+      int position;
+      bit held;
+      bit [79:0] word;
+      if (second_way == first_way) continue;
+      order[0] = first_way;
+      order[1] = second_way;
+      position = 2;
+      for (int w = 0; w < 8; w++) begin
+        if (w != first_way && w != second_way) begin
+          order[position] = w;
+          position++;
+        end
+      end
+      fill_in_order(channel, set, order, held);
+      send_wait(channel, miss(set, fresh_tag(), 1'b1, 1'b1), word);
+      if (!held || !word[73]) begin
+        $display("[edge %0d] channel %0d set %06h was not held throughout, protected case %0d %0d left to the model",
+                 edge_count, channel, set, first_way, second_way);
+      end else if (int'(word[72:70]) != first_way || word[36:29] != ~(8'd1 << first_way) ||
+                   word[28:21] != (8'd1 << first_way)) begin
+        fail($sformatf("channel %0d set %06h, every way protected, way %0d oldest and way %0d next: victim %0d, chance used %02h, chance %02h",
+                       channel, set, first_way, second_way, word[72:70], word[36:29], word[28:21]));
+      end else begin
+        protected_checks++;
+      end
+    end
+  endtask
+
+  // look up one set, then the same set or another set of its state entry some edges later
+  task automatic bypass_case(int channel, int distance, bit other_set, int index);
+    bit [20:0] set;
+    bit [20:0] leader;
+    bit [79:0] word;
+    request_t first;
+    request_t second;
+    int start;
+    bit expect_held;
+    set = banked_set(17'h0E000 + 17'(channel * 128 + index), index % 16, index % 4);
+    leader = other_set ? set ^ 21'h001000 : set;
+    define_lines(channel, set, mixed_lines(16'h0A00, 32, 40, 40));
+    if (other_set) define_lines(channel, leader, mixed_lines(16'h0A00, 32, 40, 40));
+    send_wait(channel, hit(set, index % 8, 1'b0), word);
+    wait_edges(10);
+    first = percent(50) ? hit(leader, random_below(8), 1'b0) : miss(leader, fresh_tag(), percent(50), 1'b1);
+    second = percent(50) ? hit(set, random_below(8), 1'b0) : miss(set, fresh_tag(), percent(50), 1'b1);
+    second.ignore_lock = 1'b1;
+    first.token = next_token;
+    second.token = next_token + 1;
+    next_token += 2;
+    start = edge_count + 4;
+    fork
+      send_at(channel, first, start);
+      send_at(channel, second, start + distance);
+    join
+    wait_quiet();
+    expect_held = !other_set && distance >= 2;
+    if (decision_words[second.token][73] != expect_held) begin
+      fail($sformatf("channel %0d: lookup %0d edges after %s of its state entry has held %0b", channel, distance,
+                     other_set ? "another set" : "the same set", decision_words[second.token][73]));
+    end
+  endtask
+
+  task automatic test_selection();
+    bit [20:0] pools [2][$];
+    int stop_edge;
+    watchdog_edges = 12000;
+
+    // random traffic on sets with empty ways
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 24; i++) begin
+        pools[c].push_back(banked_set(17'h0C000 + 17'(i), i % 16, i % 4));
+      end
+    end
+    $display("[edge %0d] misses and hits on sets with empty ways", edge_count);
+    stop_edge = edge_count + 1500;
+    fork
+      sparse_traffic(0, pools[0], stop_edge);
+      sparse_traffic(1, pools[1], stop_edge);
+    join
+    wait_quiet();
+
+    // every pair of oldest and next oldest way, with every candidate protected
+    $display("[edge %0d] every candidate protected, each pair of oldest ways", edge_count);
+    config_write(REG_WEIGHT, 64'd15);
+    protected_done = 0;
+    for (int first_way = 0; first_way < 8; first_way++) begin
+      for (int c = 0; c < 2; c++) begin
+        fork
+          automatic int way = first_way;
+          automatic int channel = c;
+          begin
+            protected_pairs(channel, way, way);
+            protected_done++;
+          end
+        join_none
+      end
+    end
+    wait (protected_done == 16);
+    wait_quiet();
+    config_write(REG_WEIGHT, 64'd4);
+    $display("[edge %0d] %0d protected cases checked", edge_count, protected_checks);
+    expect_equal("protected cases checked", protected_checks, 112);
+
+    // a second lookup of one state entry 1 to 8 edges after the first
+    $display("[edge %0d] lookups of one state entry 1 to 8 edges apart", edge_count);
+    for (int c = 0; c < 2; c++) begin
+      for (int distance = 1; distance <= 8; distance++) begin
+        bypass_case(c, distance, 1'b0, 2 * distance);
+        bypass_case(c, distance, 1'b1, 2 * distance + 1);
+      end
+    end
+    drain_all();
+  endtask
+
+  // Every slot of the batch table
+
+  bit [15:0] slot_row_tag [NUM_BATCHES];
+  bit [16:0] slot_row_group [NUM_BATCHES];
+  int        slot_order [$];
+  int        next_row_group = 0;
+  int        conflicts_checked = 0;
+  int        slot_tasks_done = 0;
+  int        drained_batches [$];
+
+  function automatic bit [16:0] new_row_group();
+    next_row_group++;
+    return 17'h0F000 + 17'(next_row_group);
+  endfunction
+
+  // open a fresh row on channel 0 and check the slot that it takes
+  task automatic open_slot_row(int expected_slot);
+    bit [79:0] word;
+    bit [16:0] group;
+    bit [15:0] tag;
+    group = new_row_group();
+    tag = fresh_tag();
+    send_wait(0, row_victim(0, group, 0, tag, 1'b0), word);
+    expect_equal("new row, batch slot", batch_of(word), expected_slot);
+    if (batch_of(word) >= 0) begin
+      slot_row_tag[batch_of(word)] = tag;
+      slot_row_group[batch_of(word)] = group;
+    end
+  endtask
+
+  task automatic open_every_slot();
+    wait_quiet();
+    for (int s = 0; s < NUM_BATCHES; s++) begin
+      open_slot_row(s);
+    end
+  endtask
+
+  // Evict one line of the slot's row twice on one channel. The second eviction finds the line in the batch, which
+  // closes and opens again in the same slot with that line alone.
+  task automatic conflict_case(int slot, int channel, int low);
+    bit [20:0] set;
+    bit [79:0] word;
+    lines_t content;
+    int oldest;
+    set = {slot_row_group[slot], 4'(low)};
+    define_lines(channel, set, forced_lines(slot_row_tag[slot], 1'b0));
+    send_wait(channel, miss(set, fresh_tag(), 1'b0, 1'b1), word);
+    expect_equal("first eviction of the line, batch slot", batch_of(word), slot);
+
+    // bring the line back into the oldest way
+    content = lines[channel][set];
+    oldest = 0;
+    for (int w = 0; w < 8; w++) begin
+      content.dirty[w] = 1'b1;
+      if (content.age[w] == 3'd7) oldest = w;
+    end
+    content.tag[oldest] = slot_row_tag[slot];
+    content.cxl[oldest] = 1'b0;
+    lines[channel][set] = content;
+    send_wait(channel, miss(set, fresh_tag(), 1'b0, 1'b1), word);
+    if (int'(word[72:70]) != oldest || batch_of(word) != slot) begin
+      fail($sformatf("slot %0d offset %0d: second eviction of the line took way %0d and batch slot %0d", slot,
+                     2 * low + channel, word[72:70], batch_of(word)));
+    end else begin
+      conflicts_checked++;
+    end
+  endtask
+
+  task automatic conflict_sweep(int slot);
+    for (int low = 0; low < 16; low++) begin
+      for (int c = 0; c < 2; c++) begin
+        conflict_case(slot, (c + slot) % 2, low);
+      end
+    end
+    slot_tasks_done++;
+  endtask
+
+  // Walecki's construction: path k visits k, k+1, k-1, k+2, k-2 and so on, and ten paths cover every pair of slots
+  function automatic int path_slot(int path, int position);
+    int k;
+    int j;
+    k = path % 10;
+    j = (path < 10) ? position : NUM_BATCHES - 1 - position;
+    if (j == 0) return k;
+    if (j % 2 == 1) return (k + (j + 1) / 2) % NUM_BATCHES;
+    return (k - j / 2 + NUM_BATCHES) % NUM_BATCHES;
+  endfunction
+
+  // close the slot by an append at threshold 2 and open a new row in it, the only free slot
+  task automatic refresh_slot(int slot);
+    send(0, row_victim(0, slot_row_group[slot], 1, slot_row_tag[slot], 1'b0));
+    slot_row_group[slot] = new_row_group();
+    slot_row_tag[slot] = fresh_tag();
+    send(0, row_victim(0, slot_row_group[slot], 0, slot_row_tag[slot], 1'b0));
+    foreach (slot_order[i]) begin
+      if (slot_order[i] == slot) begin
+        slot_order.delete(i);
+        break;
+      end
+    end
+    slot_order.push_back(slot);
+  endtask
+
+  // give both channels a new row at one edge, which evict the oldest and the next oldest batch
+  task automatic evict_pair(output request_t requests [2], output int expected [2]);
+    for (int c = 0; c < 2; c++) begin
+      expected[c] = slot_order.pop_front();
+      slot_row_group[expected[c]] = new_row_group();
+      slot_row_tag[expected[c]] = fresh_tag();
+      requests[c] = row_victim(c, slot_row_group[expected[c]], 0, slot_row_tag[expected[c]], 1'b0);
+      requests[c].token = next_token;
+      next_token++;
+    end
+    send_pair(requests[0], requests[1]);
+
+    // batches opened at one edge count the lower slot as older
+    slot_order.push_back(expected[0] < expected[1] ? expected[0] : expected[1]);
+    slot_order.push_back(expected[0] < expected[1] ? expected[1] : expected[0]);
+  endtask
+
+  // lower the threshold so that a batch becomes due at the edge where both channels close a batch by count
+  task automatic three_closes();
+    bit [79:0] word;
+    bit [16:0] groups [3];
+    bit [15:0] tags [3];
+    int slots [3];
+    int start;
+    request_t request0;
+    request_t request1;
+    config_write(REG_THRESHOLD, 4);
+    wait_quiet();
+    for (int i = 0; i < 3; i++) begin
+      groups[i] = new_row_group();
+      tags[i] = fresh_tag();
+    end
+    for (int low = 0; low < 2; low++) begin
+      send_wait(0, row_victim(0, groups[0], low, tags[0], 1'b0), word);
+    end
+    slots[0] = batch_of(word);
+    send_wait(0, row_victim(0, groups[1], 0, tags[1], 1'b0), word);
+    slots[1] = batch_of(word);
+    send_wait(1, row_victim(1, groups[2], 0, tags[2], 1'b0), word);
+    slots[2] = batch_of(word);
+    wait_quiet();
+    request0 = row_victim(0, groups[1], 1, tags[1], 1'b0);
+    request1 = row_victim(1, groups[2], 1, tags[2], 1'b0);
+    request0.token = next_token;
+    request1.token = next_token + 1;
+    next_token += 2;
+    start = edge_count + 10;
+    fork
+      send_at(0, request0, start);
+      send_at(1, request1, start);
+      send_at(0, config_op(OP_WRITE, REG_THRESHOLD, 64'd2), start + 3);
+    join
+    wait_quiet();
+    if (batch_of(decision_words[request0.token]) != slots[1] || batch_of(decision_words[request1.token]) != slots[2]) begin
+      fail($sformatf("closing appends went to slots %0d and %0d, expected %0d and %0d",
+                     batch_of(decision_words[request0.token]), batch_of(decision_words[request1.token]), slots[1],
+                     slots[2]));
+    end
+    wait_edges(20);
+    if (model.open_batches() != 0) begin
+      fail($sformatf("%0d open batches after three closes at one edge", model.open_batches()));
+    end
+  endtask
+
+  // fill the store with wb_ready low, reset the core, and fill it again from the reset
+  task automatic reset_full_store();
+    int falls;
+    int start;
+    bit rounds_done;
+    $display("[edge %0d] store filled with wb_ready low, then a core reset", edge_count);
+    config_write(REG_THRESHOLD, 32);
+    config_write(REG_AGE_LIMIT, 65535);
+    wait_quiet();
+    define_rotation(12);
+    falls = ready_falls;
+    rounds_done = 1'b0;
+    wb_ready_next = 1'b0;
+    fork
+      begin
+        fork
+          rotation_rounds(0, 0, 44, 12);
+          rotation_rounds(1, 0, 44, 12);
+        join
+        rounds_done = 1'b1;
+      end
+      begin
+        forever begin
+          @(drive_event);
+          if (ready_falls > falls || rounds_done) break;
+        end
+        wait_edges(20);
+        $display("[edge %0d] lkN_ready fell with %0d descriptors stored, resetting the core", edge_count,
+                 model.waiting_descriptors());
+        pulse_core_reset(12);
+        wait_ready();
+        falls = ready_falls;
+        start = edge_count;
+        forever begin
+          @(drive_event);
+          if (ready_falls > falls || rounds_done || edge_count > start + 1500) break;
+        end
+        wait_edges(20);
+        $display("[edge %0d] lkN_ready fell again with %0d descriptors stored, releasing wb_ready", edge_count,
+                 model.waiting_descriptors());
+        wb_ready_next = 1'b1;
+      end
+    join
+    wait_quiet();
+    drain_all();
+  endtask
+
+  // Open slot 0 first and slots 1 to 19 later, in falling order. Slot 0 closes by its age, then fourteen short
+  // batches through slot 0 fill the queue with wb_ready low, so that no further close can take the others until all
+  // ages have stopped at 65535. They must then close from the lowest slot up.
+  task automatic saturated_batches();
+    bit [79:0] word;
+    int open_edge;
+    int left_edge;
+    int last_open;
+    int first_batch;
+    config_write(REG_THRESHOLD, 2);
+    config_write(REG_AGE_LIMIT, 65535);
+    drain_all();
+    $display("[edge %0d] one batch open with age limit 65535", edge_count);
+    open_slot_row(0);
+    open_edge = edge_count - 2;
+    wait_edges(200);
+    for (int s = 1; s < NUM_BATCHES; s++) open_slot_row(s);
+    for (int s = NUM_BATCHES - 1; s >= 1; s--) refresh_slot(s);
+    wait_quiet();
+    wait_edges(40);
+    last_open = edge_count;
+    first_batch = drained_batches.size();
+    left_edge = -1;
+    while (left_edge < 0 && edge_count <= open_edge + 66000) begin
+      @(drive_event);
+      for (int i = first_batch; i < drained_batches.size(); i++) begin
+        if (drained_batches[i] == 0) left_edge = edge_count;
+      end
+      first_batch = drained_batches.size();
+    end
+    if (left_edge < 0) begin
+      fail("the batch never closed with age limit 65535");
+    end else begin
+      $display("[edge %0d] the batch left %0d cycles after it opened", edge_count, left_edge - open_edge);
+      if (left_edge - open_edge < 65535) fail("the batch closed before its age reached 65535");
+    end
+
+    // hold fourteen closed batches so that the queue takes no further close
+    wb_ready_next = 1'b0;
+    for (int i = 0; i < 14; i++) begin
+      slot_row_group[0] = new_row_group();
+      slot_row_tag[0] = fresh_tag();
+      send(0, row_victim(0, slot_row_group[0], 0, slot_row_tag[0], 1'b0));
+      send(0, row_victim(0, slot_row_group[0], 1, slot_row_tag[0], 1'b0));
+    end
+    while (edge_count < last_open + 65535 + 40) @(drive_event);
+    $display("[edge %0d] %0d closed and %0d open batches, releasing wb_ready", edge_count, model.closed_batches(),
+             model.open_batches());
+    first_batch = drained_batches.size();
+    wb_ready_next = 1'b1;
+    forever begin
+      @(drive_event);
+      if (drained_batches.size() >= first_batch + 14 + NUM_BATCHES - 1 || edge_count > last_open + 65535 + 400) break;
+    end
+    if (drained_batches.size() < first_batch + 14 + NUM_BATCHES - 1) begin
+      fail($sformatf("only %0d batches left after wb_ready rose", drained_batches.size() - first_batch));
+    end else begin
+      for (int s = 1; s < NUM_BATCHES; s++) begin
+        if (drained_batches[first_batch + 13 + s] != s) begin
+          fail($sformatf("batch %0d of the saturated ones came from slot %0d, expected slot %0d", s,
+                         drained_batches[first_batch + 13 + s], s));
+        end
+      end
+      $display("[edge %0d] the saturated batches closed from slot 1 to slot %0d", edge_count, NUM_BATCHES - 1);
+    end
+    drain_all();
+  endtask
+
+  task automatic test_slots();
+    bit [79:0] word;
+    watchdog_edges = 16000;
+    config_write(REG_AGE_LIMIT, 65535);
+
+    // both channels append at the threshold less one, in every slot
+    $display("[edge %0d] both channels append at threshold 3 in every slot", edge_count);
+    config_write(REG_THRESHOLD, 3);
+    open_every_slot();
+    for (int s = 0; s < NUM_BATCHES; s++) begin
+      request_t request0;
+      request_t request1;
+      request0 = row_victim(0, slot_row_group[s], 1, slot_row_tag[s], 1'b0);
+      request1 = row_victim(1, slot_row_group[s], 2, slot_row_tag[s], 1'b0);
+      request0.token = next_token;
+      request1.token = next_token + 1;
+      next_token += 2;
+      send_pair(request0, request1);
+      wait_quiet();
+      if (batch_of(decision_words[request0.token]) != s || batch_of(decision_words[request1.token]) != s) begin
+        fail($sformatf("appends of both channels to slot %0d went to slots %0d and %0d", s,
+                       batch_of(decision_words[request0.token]), batch_of(decision_words[request1.token])));
+      end
+    end
+    wait_edges(8);
+    expect_equal("open batches after the paired appends", model.open_batches(), 0);
+
+    // one channel appends at the threshold less one, in every slot
+    $display("[edge %0d] one channel appends at threshold 2 in every slot", edge_count);
+    config_write(REG_THRESHOLD, 2);
+    for (int round = 0; round < 2; round++) begin
+      open_every_slot();
+      for (int s = 0; s < NUM_BATCHES; s++) begin
+        int channel;
+        channel = (s + round) % 2;
+        send_wait(channel, row_victim(channel, slot_row_group[s], 1, slot_row_tag[s], 1'b0), word);
+        expect_equal("closing append, batch slot", batch_of(word), s);
+      end
+      wait_edges(8);
+      expect_equal("open batches after the closing appends", model.open_batches(), 0);
+    end
+
+    // evict a line that its batch holds, at every offset of every slot
+    $display("[edge %0d] a line evicted twice at every offset of every slot", edge_count);
+    config_write(REG_THRESHOLD, 32);
+    open_every_slot();
+    slot_tasks_done = 0;
+    for (int s = 0; s < NUM_BATCHES; s++) begin
+      fork
+        automatic int slot = s;
+        conflict_sweep(slot);
+      join_none
+    end
+    wait (slot_tasks_done == NUM_BATCHES);
+    wait_quiet();
+    expect_equal("second evictions checked", conflicts_checked, 32 * NUM_BATCHES);
+    drain_all();
+
+    // evict in orders that put every pair of slots oldest and next oldest
+    $display("[edge %0d] evictions with every pair of slots oldest and next oldest", edge_count);
+    config_write(REG_THRESHOLD, 2);
+    open_every_slot();
+    slot_order.delete();
+    for (int s = 0; s < NUM_BATCHES; s++) slot_order.push_back(s);
+    for (int path = 0; path < 20; path++) begin
+      request_t requests [10][2];
+      int expected [10][2];
+      for (int j = 0; j < NUM_BATCHES; j++) begin
+        refresh_slot(path_slot(path, j));
+      end
+      for (int j = 0; j < 10; j++) begin
+        evict_pair(requests[j], expected[j]);
+      end
+      wait_quiet();
+      for (int j = 0; j < 10; j++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (batch_of(decision_words[requests[j][c].token]) != expected[j][c]) begin
+            fail($sformatf("order %0d, eviction %0d on channel %0d took slot %0d, expected %0d", path, j, c,
+                           batch_of(decision_words[requests[j][c].token]), expected[j][c]));
+          end
+        end
+      end
+    end
+    drain_all();
+
+    // close three batches at one edge, 32 times, so that the third close meets every queue entry
+    $display("[edge %0d] three closes at one edge", edge_count);
+    for (int round = 0; round < 32; round++) begin
+      three_closes();
+    end
+    config_write(REG_THRESHOLD, 16);
+    config_write(REG_AGE_LIMIT, 1024);
+    drain_all();
+  endtask
+
   // CXL occupancy bounds
 
   task automatic occupancy_misses(int channel, bit [20:0] set, int count, int lower, int upper);
@@ -2269,7 +3021,36 @@ module vsu_tb;
       cycle_loop();
     join_none
     start_reset();
-    case (test_name)
+
+    // run a list of tests, each from a core reset
+    begin
+      string names [$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          drain_all();
+          $display("[edge %0d] core reset before test %s", edge_count, names[i]);
+          pulse_core_reset(12);
+          wait_ready();
+          status_levels.delete();
+          status_edges.delete();
+        end
+        test_start_edge = edge_count;
+        run_test(names[i]);
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "backpressure": test_backpressure();
       "stride": test_stride();
@@ -2282,11 +3063,12 @@ module vsu_tb;
       "config": test_config();
       "line_order": test_line_order();
       "occupancy": test_occupancy();
+      "selection": test_selection();
+      "slots": test_slots();
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", name));
       end
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
