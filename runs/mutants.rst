@@ -127,10 +127,12 @@ gave ``id`` bits 7:0 as 1, against 2 and 3 in their RTL.
      - not run
      - 28/30, 17/20
 
-The base draws of the default and of ``--seed 13`` ran before the last two
-edits of the bench, a change of names and the drain of one bank in
-``store_full``, and were not repeated. Every other figure is from the final
-bench. In base, ``--seed 7`` and ``--seed 13`` now pass both bars (85% and
+The base draws of the default and of ``--seed 13`` first ran before the last
+two edits of the bench, a change of names and the drain of one bank in
+``store_full``. ``--seed 13`` was repeated on the final bench (commit
+3f37a29) and caught the same 28 of 30 and 17 of 20, with the same five
+survivors. The default draw on the final bench is the one of the sign-off
+runs. Every other figure is from the final bench. In base, ``--seed 7`` and ``--seed 13`` now pass both bars (85% and
 70%), where before the first missed both and the second missed the 85% bar.
 The revisions' draws hold the same mutants as base, because the changes of
 ``eco1`` and ``eco2`` leave those expressions as they were, and the same
