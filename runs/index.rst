@@ -120,8 +120,8 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,260
      - 50,334, 50,484, 50,758 placed
-   * - eco1 (``id``)
-     - 2fcf220 plus changes
+   * - eco1-id
+     - c489f0e
      - ECO 1 with the ``id`` change on the base layout, sign-off, whole
      - +33
      - 0
@@ -130,8 +130,8 @@ follows the table.
      - 0
      - 7,222
      - 50,486 placed (152 added, 0 moved)
-   * - eco2 (``id``, selectors)
-     - 2fcf220 plus changes
+   * - eco2-selectors
+     - c489f0e
      - ECO 2 with the ``id`` change and each selector beside its loads, sign-off, whole
      - +33
      - 0
@@ -140,6 +140,16 @@ follows the table.
      - 0
      - 7,262
      - 50,773 placed (288 added, 0 moved)
+   * - record-1.1
+     - 3f37a29
+     - sign-off, whole, the three revisions side by side, with ``--record``, from a clean clone; ``eco2`` stopped before its end
+     - +33, +33, not ended
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,207, 7,222, not ended
+     - 50,334, 50,486 placed
 
 Records
 -------
