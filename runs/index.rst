@@ -150,6 +150,16 @@ follows the table.
      - 0
      - 7,207, 7,222, not ended
      - 50,334, 50,486 placed
+   * - release-1.1
+     - 5a75893
+     - sign-off, whole, base, eco1 and eco2 side by side, with the release bars, from a clean clone
+     - +33, +33, +33
+     - 0
+     - +12 (FF)
+     - 0
+     - 0
+     - 7,207, 7,222, 7,262
+     - 50,334, 50,486, 50,773 placed
 
 Records
 -------
@@ -166,6 +176,7 @@ Records
    eco1
    eco2
    release-1.0
+   release-1.1
    own-checks
    handoff-sdc
    eco-room
