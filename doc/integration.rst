@@ -30,13 +30,14 @@ one, and its abstract equals the base's.
      - No port changes. Above the write-queue high watermark (register
        0x07), dirty CXL lines lose their second chance and a dirty way
        that joins an open batch costs 0, so decisions differ from ``base``
-       whenever the level in use exceeds ``wq_high``
+       whenever the level in use exceeds ``wq_high``. ``id`` bits 7:0
+       read 0x02
      - Six flip-flops join existing scan chains, so four chains grow by one
        to three (see Test). Timing models differ slightly
    * - ``eco2``
      - ``eco1``, and 0x08 and 0x09 become the local and CXL drain
        thresholds (reset 16). A write to 0x05 sets both, and a read of 0x05
-       returns the local one. A read of 0x09 tells ``eco2`` from the others
+       returns the local one. ``id`` bits 7:0 read 0x03
      - Six more flip-flops join existing scan chains. Timing models differ
        slightly
 
