@@ -28,8 +28,11 @@ $(HASHES)/%.sha256: % FORCE
 .DELETE_ON_ERROR:
 
 # Layout stages
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
-FLOW_ENV := env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW) DESIGN_NAME=$(DESIGN_NAME) \
+# The folder of the settings and set-up that every stage sources. A level other than the revisions names its own,
+# whose files read the revisions' and change some settings.
+FLOW_DIR := flow
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(if $(filter-out flow,$(FLOW_DIR)),$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl)
+FLOW_ENV := env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW) DESIGN_NAME=$(DESIGN_NAME) \
     SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$(SYNTH_NETLIST)
 
 # Run the stage flow/$(1).tcl, with its log in $(2) (the base's log folder if empty) and more settings $(3)
@@ -194,6 +197,25 @@ $(REVISION_PICTURES): build/%/flow/final/$(DESIGN_NAME).png: \
 	$(call floorplan_picture,build/$*/flow/final/$(DESIGN_NAME).def,$@,build/$*/flow/logs,build/$*/flow/reports/eco_cells.txt)
 
 eco1 eco2: %: build/%/flow/synth/$(DESIGN_NAME).v build/%/flow/final/$(DESIGN_NAME).gds build/%/flow/final/$(DESIGN_NAME).png
+
+# The 1.0 GHz grade vsu1g: the eco2 sources with the grade's own patch, laid out afresh from its RTL on the released
+# floorplan with its own constraints and settings. Its stages are the base's, run in a folder of its own, so that no
+# input of the revisions changes.
+GRADE_FLOW := build/vsu1g/flow
+GRADE_SETTINGS := FLOW=$(GRADE_FLOW) FLOW_DIR=flow/vsu1g SDC_FILE=constraints/vsu1g/func.sdc \
+    CONSTRAINTS_DIR=constraints/vsu1g
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS) DESIGN_FILES="$(call revision_files,vsu1g)"
+
+build/vsu1g/sources.sha256: $(call hashes,eco/vsu1g.patch build/eco2/sources.sha256)
+	$(call revision_sources,vsu1g,build/eco2/src)
+
+.PHONY: vsu1g vsu1g-synth vsu1g-layout
+vsu1g-synth: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) synth
+vsu1g-layout: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) layout check-placed
+vsu1g: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) route picture
 
 # Hold a revision's macros and supply shapes to its start's, since the sign-off's frozen check does not name them
 .PHONY: check-eco1 check-eco2
