@@ -10,6 +10,8 @@ HASHES := $(FLOW)/hashes
 STAGE_TIMEOUT := 3600
 CHECK_TIMEOUT := 900
 SDC_FILE := constraints/func.sdc
+# The folder of the constraints by mode, func.sdc and shift.sdc
+CONSTRAINTS_DIR := constraints
 DESIGN_FILES ?= $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Stamp inputs by content, so that a stage reruns when an input's sha256 changes and not when its date does
@@ -31,7 +33,7 @@ $(HASHES)/%.sha256: % FORCE
 # The folder of the settings and set-up that every stage sources. A level other than the revisions names its own,
 # whose files read the revisions' and change some settings.
 FLOW_DIR := flow
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(if $(filter-out flow,$(FLOW_DIR)),$(FLOW_DIR)/settings.tcl $(FLOW_DIR)/setup.tcl)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(if $(filter-out flow,$(FLOW_DIR)),$(addprefix $(FLOW_DIR)/,settings.tcl setup.tcl final.tcl))
 FLOW_ENV := env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW) DESIGN_NAME=$(DESIGN_NAME) \
     SDC_FILE=$(SDC_FILE) SYNTH_NETLIST=$(SYNTH_NETLIST)
 
@@ -204,7 +206,7 @@ eco1 eco2: %: build/%/flow/synth/$(DESIGN_NAME).v build/%/flow/final/$(DESIGN_NA
 GRADE_FLOW := build/vsu1g/flow
 GRADE_SETTINGS := FLOW=$(GRADE_FLOW) FLOW_DIR=flow/vsu1g SDC_FILE=constraints/vsu1g/func.sdc \
     CONSTRAINTS_DIR=constraints/vsu1g
-GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS) DESIGN_FILES="$(call revision_files,vsu1g)"
+GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) DESIGN_FILES="$(call revision_files,vsu1g)"
 
 build/vsu1g/sources.sha256: $(call hashes,eco/vsu1g.patch build/eco2/sources.sha256)
 	$(call revision_sources,vsu1g,build/eco2/src)
@@ -217,10 +219,62 @@ vsu1g-layout: build/vsu1g/sources.sha256
 vsu1g: build/vsu1g/sources.sha256
 	@$(GRADE_MAKE) route picture
 
-# Hold a revision's macros and supply shapes to its start's, since the sign-off's frozen check does not name them
-.PHONY: check-eco1 check-eco2
-revision_start = $(if $(filter eco1,$(1)),$(FLOW),build/eco1/flow)
-check-eco1 check-eco2: check-%: build/%/flow/final/$(DESIGN_NAME).odb
+# Sign-off of the grade: its hand-off views read back, its abstract against eco2's, the test grid over it, the
+# sign-off, and the project's checks of its constraints, floorplan, placement, routed design and clock tree, the scan
+# shift through its netlist, the four-state run of its RTL, its netlist's equivalence with its RTL, and its macros and
+# supply shapes against the released base
+GRADE_FAILED := $(GRADE_FLOW)/logs/signoff_failed.txt
+.PHONY: signoff-vsu1g handoff-vsu1g check-abstract-vsu1g abstract-eco2
+signoff-vsu1g: vsu1g route abstract-eco2
+	@mkdir -p $(GRADE_FLOW)/logs && rm -f $(GRADE_FAILED)
+	@$(SIGNOFF_MAKE) handoff-vsu1g || echo handoff >> $(GRADE_FAILED)
+	@$(SIGNOFF_MAKE) check-abstract-vsu1g || echo check-abstract >> $(GRADE_FAILED)
+	@$(SIGNOFF_MAKE) check-top-vias TOP_LEF=$(GRADE_FLOW)/handoff/$(DESIGN_NAME).lef TOP_VIAS_DIR=$(GRADE_FLOW)/top_vias \
+	    || echo check-top-vias >> $(GRADE_FAILED)
+	@echo "== sign-off of vsu1g, reports in build/signoff/vsu1g"
+	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vsu1g.toml -j $(SIGNOFF_THREADS) --out build/signoff/vsu1g $(SIGNOFF_FLAGS) \
+	    || echo sign-off >> $(GRADE_FAILED)
+	@$(GRADE_MAKE) check-flow || echo check-flow >> $(GRADE_FAILED)
+	@$(GRADE_MAKE) check-placed || echo check-placed >> $(GRADE_FAILED)
+	@$(GRADE_MAKE) check-routed || echo check-routed >> $(GRADE_FAILED)
+	@$(GRADE_MAKE) check-clock || echo check-clock >> $(GRADE_FAILED)
+	@$(if $(CHECKS_MK),$(GRADE_MAKE) scan-shift NETLIST=$(GRADE_FLOW)/final/$(DESIGN_NAME).v \
+	    CHAINS_FILE=$(GRADE_FLOW)/scan_chains.tsv SCAN_DIR=build/vsu1g/scan_shift || echo scan-shift >> $(GRADE_FAILED),true)
+	@$(if $(CHECKS_MK),$(GRADE_MAKE) xprop XPROP_TB=build/vsu1g/src/tests/xprop_tb.sv XPROP_DIR=build/vsu1g/xprop \
+	    || echo xprop >> $(GRADE_FAILED),true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g || echo equiv >> $(GRADE_FAILED),true)
+	@$(SIGNOFF_MAKE) check-vsu1g || echo check-eco >> $(GRADE_FAILED)
+	@if [ -s $(GRADE_FAILED) ]; then echo "signoff: vsu1g failed: $$(sort -u $(GRADE_FAILED) | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every step of vsu1g passed"
+
+# The grade's checks of its constraints and of its placement, each on the database that the flow built
+.PHONY: check-flow-vsu1g check-placed-vsu1g
+check-flow-vsu1g: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) check-flow -o $(GRADE_FLOW)/global_place.odb
+check-placed-vsu1g: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) check-placed -o $(GRADE_FLOW)/detail_place.odb -o $(GRADE_FLOW)/scan_chains.tsv
+
+handoff-vsu1g: vsu1g
+	@echo "== hand-off views of vsu1g"
+	@$(GRADE_MAKE) handoff-views
+
+# The grade drops in where eco2 stands, so its abstract must equal eco2's: outline, signal pins, supply pins and
+# obstructions. eco2's abstract is written once here, ahead of both sign-offs that read it.
+check-abstract-vsu1g:
+	@echo "== check abstract: vsu1g against eco2"
+	@python3 scripts/compare_abstract.py --macro $(DESIGN_NAME) build/eco2/flow/handoff/$(DESIGN_NAME).lef \
+	    $(GRADE_FLOW)/handoff/$(DESIGN_NAME).lef
+
+abstract-eco2: eco2
+	@$(MAKE) --no-print-directory FLOW=build/eco2/flow build/eco2/flow/handoff/$(DESIGN_NAME).lef \
+	    $(foreach ext,odb def v spef gds,-o build/eco2/flow/final/$(DESIGN_NAME).$(ext))
+signoff-eco2: abstract-eco2
+
+# Hold a revision's macros and supply shapes to its start's, and the grade's to the released base's, since the
+# sign-off's frozen check does not name them
+.PHONY: check-eco1 check-eco2 check-vsu1g
+revision_start = $(if $(filter eco1 vsu1g,$(1)),$(FLOW),build/eco1/flow)
+check-eco1 check-eco2 check-vsu1g: check-%: build/%/flow/final/$(DESIGN_NAME).odb
 	@echo "== check eco: macros and supply shapes of $* against its start"
 	@env DB_FILE=$(call revision_start,$*)/final/$(DESIGN_NAME).odb DUMP_FILE=build/$*/flow/reports/frozen_start.txt \
 	    timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_eco.tcl > build/$*/flow/logs/check_eco_start.log 2>&1 \
@@ -265,7 +319,7 @@ eco-room: $(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).spef $(FLOW)/scan_
 	@cat $(FLOW)/reports/eco_room.txt
 
 check-flow: $(FLOW)/global_place.odb
-	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	@for sdc in $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc; do \
 	    echo "== check flow: $$sdc"; \
 	    $(FLOW_ENV) DB_FILE=$(FLOW)/global_place.odb CHECK_SDC=$$sdc \
 	        timeout $(CHECK_TIMEOUT) $(LAYOUT) scripts/check_flow.tcl || exit 1; \
@@ -286,8 +340,8 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 signoff:
 	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory $(CELL_MODELS)/cells.f,true)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(if $(filter-out 1,$(SIGNOFF_JOBS)),--output-sync=target) \
-	    signoff-base signoff-eco1 signoff-eco2 || { echo "signoff: failed, see the lines above"; exit 1; }
-	@echo "signoff: every step of base, eco1 and eco2 passed"
+	    signoff-base signoff-eco1 signoff-eco2 signoff-vsu1g || { echo "signoff: failed, see the lines above"; exit 1; }
+	@echo "signoff: every step of base, eco1, eco2 and vsu1g passed"
 
 # The hand-off views come first, so that the planted faults in them find the views built in their copies
 signoff-base: route
@@ -357,7 +411,7 @@ define handoff_constraints
 	@echo "== hand-off: constraints $(1) at $(2)"
 	@mkdir -p $(@D) $(LOGS) $(FLOW)/reports
 	@start=$$(date +%s); \
-	    env DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=constraints/$(1).sdc DEF_FILE=$(FINAL)/$(DESIGN_NAME).def \
+	    env DESIGN_NAME=$(DESIGN_NAME) SDC_FILE=$(CONSTRAINTS_DIR)/$(1).sdc DEF_FILE=$(FINAL)/$(DESIGN_NAME).def \
 	    SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef CORNER=$(2) KIT_LEFS="$(STREAM_LEFS)" KIT_LIBS="$(call corner_libs,$(2))" \
 	    OUTPUT_FILE=$@ REFERENCE_FILE=$(FLOW)/reports/handoff_$(1)_$(2).txt \
 	    timeout $(STAGE_TIMEOUT) openroad -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl \
@@ -370,15 +424,15 @@ HANDOFF_SDC_INPUTS := $(call hashes,flow/handoff_sdc.tcl $(FINAL)/$(DESIGN_NAME)
 
 # Name every mode's stamp as a target. A stamp that only a pattern rule reaches is taken for an intermediate file, and
 # shift_TT.sdc and shift_FF.sdc were then written again on every call.
-$(call hashes,$(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES)))):
+$(call hashes,$(addprefix $(CONSTRAINTS_DIR)/,$(addsuffix .sdc,$(HANDOFF_MODES)))):
 
-$(HANDOFF)/%_TT.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+$(HANDOFF)/%_TT.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/$(CONSTRAINTS_DIR)/%.sdc.sha256
 	$(call handoff_constraints,$*,TT)
 
-$(HANDOFF)/%_FF.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+$(HANDOFF)/%_FF.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/$(CONSTRAINTS_DIR)/%.sdc.sha256
 	$(call handoff_constraints,$*,FF)
 
-$(HANDOFF)/%.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/constraints/%.sdc.sha256
+$(HANDOFF)/%.sdc: $(HANDOFF_SDC_INPUTS) $(HASHES)/$(CONSTRAINTS_DIR)/%.sdc.sha256
 	$(call handoff_constraints,$*,SS)
 
 # Views of the base and of each revision. A revision's views come from its final files, which its ECO stage made,

@@ -62,3 +62,36 @@ reason = "bits 63:45 of a writeback descriptor are zero by the interface"
 what = "unread_input"
 names = ["lk0_data[204]", "lk1_data[204]"]
 reason = "the write bit of a lookup does not enter the replacement policy"
+
+# Faults of the grade's own inputs, each planted in a copy and seen to fail the project's own check that reads it
+
+# The abstract must equal eco2's, supply pins included
+[[fault]]
+name = "moved_strap_in_abstract"
+build = "python3 tests/cases/faults/damage_view.py build/vsu1g/flow/handoff/vsu.lef strap VDD"
+command = "make check-abstract-vsu1g"
+says = "FAIL supply_pins: 2 pins with 32 shapes; 0 missing, 0 extra, 1 differ; VDD:"
+
+# The grade's own constraints are read by the flow check
+[[fault]]
+name = "unconstrained_outputs_in_grade"
+patch = "tests/cases/faults/vsu1g_unconstrained_outputs.patch"
+command = "make check-flow-vsu1g"
+says = "FAIL endpoints/shift: 80 unconstrained endpoints"
+needs = ["build/vsu1g/flow/global_place.odb"]
+
+# The grade's pins stand in the released order
+[[fault]]
+name = "swapped_west_pins_in_grade"
+build = "make -s -f Makefile -f tests/cases/faults/faults.mk plant FAULT=swap_west_pins DB=build/vsu1g/flow/detail_place.odb"
+command = "make check-placed-vsu1g"
+says = "lk1_valid is not south of the pin before it"
+needs = ["build/vsu1g/flow/detail_place.odb", "build/vsu1g/flow/power_grid.odb", "build/vsu1g/flow/scan_chains.tsv"]
+
+# The grade's macros and supply shapes stand where the released base has them
+[[fault]]
+name = "turned_bank_in_grade"
+build = "make -s -f Makefile -f tests/cases/faults/faults.mk plant FAULT=rotate_state_bank DB=build/vsu1g/flow/final/vsu.odb"
+command = "make check-vsu1g"
+says = "FAIL check eco: macros or supply shapes differ from the start"
+needs = ["build/vsu1g/flow/final/vsu.odb", "build/flow/final/vsu.odb"]

@@ -43,6 +43,17 @@ def lef_obstructions(text, argument):
     return text[:match.start(1)] + "".join(kept) + text[match.end(1):]
 
 
+def lef_strap(text, net):
+    # Move the first M7 shape of a supply pin east by one strap width and a half, as a strap moved with a macro would be
+    match = re.search(r"^  PIN %s\n.*?^      LAYER M7 ;\n        RECT  (\S+) (\S+) (\S+) (\S+) ;$" % re.escape(net), text, re.M | re.S)
+    if not match:
+        sys.exit(f"plant: no M7 shape of {net} in {path}")
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    shift = 1.5 * (x1 - x0)
+    moved = f"        RECT  {x0 + shift:.3f} {y0:.3f} {x1 + shift:.3f} {y1:.3f} ;"
+    return text[:match.start(1) - len("        RECT  ")] + moved + text[match.end(4) + len(" ;"):]
+
+
 def liberty_direction(text, port):
     return edit(text, r'(^\s*pin\s*\(\s*"?%s"?\s*\)\s*\{\s*direction\s*:\s*)(input|output)' % re.escape(port),
                 lambda match: match.group(1) + ("output" if match.group(2) == "input" else "input"))
@@ -57,6 +68,7 @@ damages = {
     "direction": lef_direction,
     "supply": lef_supply,
     "obstructions": lef_obstructions,
+    "strap": lef_strap,
     "model_direction": liberty_direction,
     "model_supply": liberty_supply,
 }
