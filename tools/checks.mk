@@ -6,7 +6,7 @@ CHECKS_MK := tools/checks.mk
 CI_DIR := build/ci
 CI_STEP_TIMEOUT := 1800
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-revisions layout check-flow equiv-layout ci-early check-placed xprop scan-shift
+CI_STEPS := ci-function ci-revisions layout check-flow equiv-layout ci-early check-placed xprop scan-shift ci-grade
 CI_LAYOUT_STEPS := check-flow equiv-layout ci-early check-placed scan-shift
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f $(CHECKS_MK)
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -15,7 +15,7 @@ PLACED_NETLIST := $(CI_DIR)/netlist/$(DESIGN_NAME)_placed.v
 NETLIST ?= $(PLACED_NETLIST)
 CHAINS_FILE ?= $(FLOW)/scan_chains.tsv
 
-.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 xprop scan-shift check-tools
+.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 equiv-vsu1g equiv-vsu1g-rtl xprop scan-shift check-tools
 
 # Tools that the machine image must provide
 check-tools:
@@ -28,15 +28,19 @@ check-tools:
 ci:
 	@env CI_MAKE="$(CI_MAKE)" CI_LAYOUT_STEPS="$(CI_LAYOUT_STEPS)" bash scripts/ci_steps.sh $(CI_STEPS)
 
-# Design and bench checks of each revision, on its patched copy of the sources
+# Design and bench checks of each revision and of the grade, on its patched copy of the sources
 CI_REVISION_CHECKS := design,bench
-.PHONY: ci-revisions
-ci-revisions: build/eco1/sources.sha256 build/eco2/sources.sha256
-	@for revision in eco1 eco2; do \
-	    echo "== function checks of $$revision: $(CI_REVISION_CHECKS)"; \
-	    timeout $(CI_STEP_TIMEOUT) signoff run signoff/$(DESIGN_NAME)_$$revision.toml -j $(THREADS) \
-	        --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$$revision || exit 1; \
+.PHONY: ci-revisions ci-grade
+ci-revisions: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
+	@for config in $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 vsu1g; do \
+	    echo "== function checks of $$config: $(CI_REVISION_CHECKS)"; \
+	    timeout $(CI_STEP_TIMEOUT) signoff run signoff/$$config.toml -j $(THREADS) \
+	        --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$$config || exit 1; \
 	done
+
+# The grade's flow through placement and its constraints checked there, since they are its own
+ci-grade: build/vsu1g/sources.sha256
+	@$(GRADE_MAKE) layout check-flow
 
 # Function checks of the sign-off command
 ci-function:
@@ -85,6 +89,16 @@ equiv-layout: $(NETLIST) $(SYNTH_NETLIST)
 # wrongly and gave up (INCONCLUSIVE after 700 s on eco1), and without hints it proved eco1 in 30 s.
 equiv-eco1 equiv-eco2: equiv-eco%: build/eco%/flow/final/$(DESIGN_NAME).v build/eco%/sources.sha256
 	$(call layout_equiv,build/eco$*/flow/final/$(DESIGN_NAME).v,,$(call revision_files,eco$*),build/eco$*/equiv)
+
+# Equivalence of the grade's netlist with its own RTL. The grade is synthesized from that RTL, so the hints of its
+# synthesis describe the netlist.
+equiv-vsu1g: build/vsu1g/flow/final/$(DESIGN_NAME).v build/vsu1g/sources.sha256
+	$(call layout_equiv,build/vsu1g/flow/final/$(DESIGN_NAME).v,build/vsu1g/flow/synth,$(call revision_files,vsu1g),build/vsu1g/equiv)
+
+# Equivalence of the grade's RTL with eco2's, through the grade's synthesized netlist against eco2's RTL. There are no
+# hints, since the grade's changes for speed leave registers that do not pair one to one with eco2's.
+equiv-vsu1g-rtl: build/vsu1g/flow/synth/$(DESIGN_NAME).v build/eco2/sources.sha256
+	$(call layout_equiv,build/vsu1g/flow/synth/$(DESIGN_NAME).v,,$(call revision_files,eco2),build/vsu1g/equiv_rtl)
 
 # Four-state reset check of the RTL, of the base or of a revision's copy
 XPROP_DIR := $(CI_DIR)/xprop
