@@ -224,6 +224,11 @@ vsu1g: build/vsu1g/sources.sha256
 # shift through its netlist, the four-state run of its RTL, its netlist's equivalence with its RTL, and its macros and
 # supply shapes against the released base
 GRADE_FAILED := $(GRADE_FLOW)/logs/signoff_failed.txt
+
+# While the grade has rows in the pending lists it is open. It then runs without the release bars, which allow no open
+# item, and reads SIGNOFF OPEN at best.
+GRADE_OPEN := $(shell grep -s -h '^vsu1g' signoff/pending tb/pending)
+GRADE_SIGNOFF_FLAGS = $(if $(GRADE_OPEN),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 .PHONY: signoff-vsu1g handoff-vsu1g check-abstract-vsu1g abstract-eco2
 signoff-vsu1g: vsu1g route abstract-eco2
 	@mkdir -p $(GRADE_FLOW)/logs && rm -f $(GRADE_FAILED)
@@ -232,7 +237,8 @@ signoff-vsu1g: vsu1g route abstract-eco2
 	@$(SIGNOFF_MAKE) check-top-vias TOP_LEF=$(GRADE_FLOW)/handoff/$(DESIGN_NAME).lef TOP_VIAS_DIR=$(GRADE_FLOW)/top_vias \
 	    || echo check-top-vias >> $(GRADE_FAILED)
 	@echo "== sign-off of vsu1g, reports in build/signoff/vsu1g"
-	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vsu1g.toml -j $(SIGNOFF_THREADS) --out build/signoff/vsu1g $(SIGNOFF_FLAGS) \
+	@$(if $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)),echo "vsu1g has open rows, so it runs without $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS))",true)
+	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vsu1g.toml -j $(SIGNOFF_THREADS) --out build/signoff/vsu1g $(GRADE_SIGNOFF_FLAGS) \
 	    || echo sign-off >> $(GRADE_FAILED)
 	@$(GRADE_MAKE) check-flow || echo check-flow >> $(GRADE_FAILED)
 	@$(GRADE_MAKE) check-placed || echo check-placed >> $(GRADE_FAILED)

@@ -156,8 +156,10 @@ work, and was not looked at before. Its figures are given as they came.
 All nine survivors of ``--seed 29`` in each revision are again in the
 free map of the descriptor store: a write address and a read address of the
 map, the pick of the lowest free entry in one group, four entries' set or
-clear conditions, and the drain's decode of entries 122 and 125. They were
-not analyzed further, so whether a short run can reach them is open.
+clear conditions, and the drain's decode of entries 122 and 125. Section
+*Survivors of --seed 29* below gives each one with the run that reaches it
+or the reason why none can. One of them, mutant 22, is a weakness of the
+bench that a short run shows.
 
 Survivors
 ---------
@@ -356,3 +358,99 @@ it the two waits of 65535 cycles. In the draws' mutant builds it took 1.6 to
 branches in base (860 and 324) and in ``eco1`` (864 and 326). ``eco2`` was
 checked for bench and coverage only through its draws, whose runs with no
 mutant on must pass; its own bench check was stopped for time.
+
+Survivors of --seed 29
+----------------------
+
+The draw ``--seed 29`` was repeated on the final bench in base and in
+``eco2`` and gave 26 of 30 and 15 of 20 in both, as recorded. The nine
+survivors are the same expressions in both revisions. In ``eco2`` they are
+numbered 15, 16, 21, 23, 90, 95, 99, 106 and 109, and their lines of
+``vsu_writeback.sv`` lie 9 lines further down. The bank and entry of each
+mutant were read from the mutated netlist of the draw. Allocation takes the
+lowest free entry of its bank, so entry *n* is written only while *n*
+descriptors already wait in that bank. The occupancy that a run can reach
+was measured with a monitor of the free counts and the free map, bound into
+the design beside the unchanged bench. No bank holds more than 113
+descriptors in the twelve runs. A probe stimulus of 5,802 cycles, written
+for this and not part of the bench, holds 115 in bank 0. It leaves bank 1
+short with open rows (as ``one_bank_short`` does for phase 1), drains the
+other banks, and then fills them with misses on both channels at every edge
+and ``wb_ready`` low until ``lkN_ready`` falls. The monitor and the probe
+ran on base only, and ``eco1`` was not drawn again.
+
+Mutant 22 is a weakness of the bench. Bank 0 marks the first entry of a
+group of eight as taken when it writes the second, so once every group has
+been used its map holds 112 entries while its free count still counts 128.
+In ``bank_port`` and ``store_full`` the map of bank 0 runs empty (16
+entries lost), but bank 0 holds at most 113 descriptors, and the 113th is
+written to the lost entry 0 without harm. A 114th overwrites it. In the
+probe with the mutant on, 3,651 descriptors left at ``wb_data`` against 779
+without it, the first difference at the 433rd.
+
+The other eight stay. Four of them lose one entry of a bank, which shows
+only when that bank holds 128 descriptors. Four change entries of 120 and
+above, which are written only with 120 to 125 descriptors waiting in one
+bank. After ``lkN_ready`` falls, a bank gains at most one descriptor per
+edge from the lookups still in flight, and only while it is one of the two
+non-draining banks with the most free entries. The loss of one entry was
+seen in the probe for mutants 20, 90, 99 and 108. The other reasons come
+from reading the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 18 34 34
+
+   * - Draw
+     - Mutant
+     - Place
+     - Change
+     - Reached by / reason
+   * - ``--seed 29``
+     - 15
+     - free map write address
+     - Taking entry 120 of bank 1 marks entry 120 of bank 3 instead
+     - Stays. Entry 120 of bank 1 is used only with 121 descriptors in bank 1.
+   * - ``--seed 29``
+     - 16
+     - ``vsu_writeback.sv:324``
+     - Bank 0 looks for free entries 120 to 127 in the map of bank 1
+     - Stays. The flag is used only when bank 0 holds 120 descriptors.
+   * - ``--seed 29``
+     - 20
+     - ``vsu_writeback.sv:597``
+     - Entry 119 of bank 2 is marked taken at every edge that does not drain it
+     - Stays, one entry lost
+   * - ``--seed 29``
+     - 22
+     - ``vsu_writeback.sv:101``
+     - Bank 0 takes the first entry of each group of eight together with the second
+     - ``store_full`` needs a refill after a hold with one of banks 1 to 3
+       short. Misses on both channels at every edge with ``wb_ready`` low
+       until ``lkN_ready`` falls leave 114 or more descriptors in bank 0.
+       Every descriptor must then leave once at ``wb_data``.
+   * - ``--seed 29``
+     - 90
+     - ``vsu_writeback.sv:598``
+     - Entry 95 of bank 0 is taken whenever bit 7 is picked in bank 0
+     - Stays, one entry lost
+   * - ``--seed 29``
+     - 95
+     - ``vsu_writeback.sv:585``
+     - Every drain of a bank frees its entry 125
+     - Stays. The entry is used only with 126 descriptors in one bank.
+   * - ``--seed 29``
+     - 99
+     - ``vsu_writeback.sv:596``
+     - Entry 44 of bank 2 is not freed when it drains
+     - Stays, one entry lost
+   * - ``--seed 29``
+     - 105
+     - ``vsu_writeback.sv:585``
+     - Entry 122 of each bank is freed at every drain of another entry of its bank, and not at its own
+     - Stays. The entry is used only with 123 descriptors in one bank.
+   * - ``--seed 29``
+     - 108
+     - ``vsu_writeback.sv:598``
+     - Entry 32 of bank 1 is marked taken at every edge that does not drain it
+     - Stays, one entry lost
