@@ -31,12 +31,14 @@ ci:
 # Design and bench checks of each revision and of the grade, on its patched copy of the sources
 CI_REVISION_CHECKS := design,bench
 .PHONY: ci-revisions ci-grade
+# The three run side by side, since compiling their benches takes most of the time
+CI_REVISION_CONFIGS := $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 vsu1g
 ci-revisions: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
-	@for config in $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 vsu1g; do \
-	    echo "== function checks of $$config: $(CI_REVISION_CHECKS)"; \
-	    timeout $(CI_STEP_TIMEOUT) signoff run signoff/$$config.toml -j $(THREADS) \
-	        --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$$config || exit 1; \
-	done
+	@$(CI_MAKE) -k -j $(words $(CI_REVISION_CONFIGS)) --output-sync=target $(addprefix ci-config-,$(CI_REVISION_CONFIGS))
+
+ci-config-%:
+	@echo "== function checks of $*: $(CI_REVISION_CHECKS)"
+	@timeout $(CI_STEP_TIMEOUT) signoff run signoff/$*.toml -j $(THREADS) --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$*
 
 # The grade's flow through placement and its constraints checked there, since they are its own
 ci-grade: build/vsu1g/sources.sha256
