@@ -237,7 +237,7 @@ signoff-vsu1g: vsu1g route abstract-eco2
 	@$(SIGNOFF_MAKE) check-top-vias TOP_LEF=$(GRADE_FLOW)/handoff/$(DESIGN_NAME).lef TOP_VIAS_DIR=$(GRADE_FLOW)/top_vias \
 	    || echo check-top-vias >> $(GRADE_FAILED)
 	@echo "== sign-off of vsu1g, reports in build/signoff/vsu1g"
-	@$(if $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)),echo "vsu1g has open rows, so it runs without $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS))",true)
+	@$(if $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS)),echo "vsu1g has open rows$(comma) so it runs without $(filter-out $(GRADE_SIGNOFF_FLAGS),$(SIGNOFF_FLAGS))",true)
 	@timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vsu1g.toml -j $(SIGNOFF_THREADS) --out build/signoff/vsu1g $(GRADE_SIGNOFF_FLAGS) \
 	    || echo sign-off >> $(GRADE_FAILED)
 	@$(GRADE_MAKE) check-flow || echo check-flow >> $(GRADE_FAILED)
@@ -251,7 +251,7 @@ signoff-vsu1g: vsu1g route abstract-eco2
 	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g || echo equiv >> $(GRADE_FAILED),true)
 	@$(SIGNOFF_MAKE) check-vsu1g || echo check-eco >> $(GRADE_FAILED)
 	@if [ -s $(GRADE_FAILED) ]; then echo "signoff: vsu1g failed: $$(sort -u $(GRADE_FAILED) | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: every step of vsu1g passed"
+	@echo "signoff: every step of vsu1g passed$(if $(GRADE_OPEN),$(comma) with its sign-off open on the rows that the pending lists give)"
 
 # The grade's checks of its constraints and of its placement, each on the database that the flow built
 .PHONY: check-flow-vsu1g check-placed-vsu1g
@@ -347,7 +347,7 @@ signoff:
 	@$(if $(CHECKS_MK),$(MAKE) --no-print-directory $(CELL_MODELS)/cells.f,true)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(if $(filter-out 1,$(SIGNOFF_JOBS)),--output-sync=target) \
 	    signoff-base signoff-eco1 signoff-eco2 signoff-vsu1g || { echo "signoff: failed, see the lines above"; exit 1; }
-	@echo "signoff: every step of base, eco1, eco2 and vsu1g passed"
+	@echo "signoff: every step of base, eco1, eco2 and vsu1g passed$(if $(GRADE_OPEN),$(comma) vsu1g open on its listed rows)"
 
 # The hand-off views come first, so that the planted faults in them find the views built in their copies
 signoff-base: route
