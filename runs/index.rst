@@ -160,6 +160,36 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,262
      - 50,334, 50,486, 50,773 placed
+   * - first-1g
+     - b90f567
+     - ``vsu1g``: ``eco2`` RTL at 1.0 ns, detailed placement
+     - +34
+     - 0
+     - not run
+     - 3 (global route at a 15% reserve)
+     - not run
+     - 6,492 (synthesized, at scan area)
+     - 47,801 placed (42,656 synthesized)
+   * - vsu1g-a0
+     - 5406b62
+     - ``vsu1g``: ``eco2`` RTL, sign-off, whole
+     - +28
+     - 0
+     - +13 (FF)
+     - 0
+     - 0
+     - 7,457
+     - 53,496 placed
+   * - vsu1g-a1
+     - 9bc58c0
+     - ``vsu1g``: changes for speed, sign-off slack
+     - +28
+     - 0
+     - +11 (FF)
+     - 0
+     - 0
+     - 7,340
+     - 52,740 placed (43,244 synthesized)
 
 Records
 -------
@@ -181,3 +211,4 @@ Records
    handoff-sdc
    eco-room
    mutants
+   vsu1g

@@ -52,3 +52,20 @@ vsu-eco2,setup_slack_ns,0.032567
 vsu-eco2,synth_cells,41980
 vsu-eco2,timed_endpoints,32948
 vsu-eco2,wire_length_um,388443
+vsu1g,bench_cycles,3203
+vsu1g,bench_decision_latency_max,7
+vsu1g,bench_decisions_per_kcycle,2000
+vsu1g,bench_drains_per_kcycle,1000
+vsu1g,cell_area_um2,7339.64
+vsu1g,core_area_um2,21179.8
+vsu1g,die_area_um2,22490.8
+vsu1g,excepted_endpoints,44
+vsu1g,exceptions,10
+vsu1g,hold_slack_ns,0.010679
+vsu1g,max_delays_ns,1
+vsu1g,period_ns,1
+vsu1g,power_mw,87.0629
+vsu1g,setup_slack_ns,0.027685
+vsu1g,synth_cells,43244
+vsu1g,timed_endpoints,32822
+vsu1g,wire_length_um,383252
