@@ -187,3 +187,78 @@ belong to the bench of the revision that the change enters.
      - Low
      - Wording fixed.
      - ``watermark`` (ties at cost 0)
+
+Speed grade
+-----------
+
+The section Speed grade vsu1g of the plan, with the grade's locked limits and
+its work order, was read in the same way, looking for places where the plan
+fails against its budgets or its own rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The 1.111 ns period lives in files that the revisions share. The
+       shared settings' ``func`` mode reads the revisions' SDC with
+       ``core_clk`` at 1,111 ps, and the flow and the design file give the
+       same period. The sign-off would judge the grade at the wrong period,
+       and editing those files changes inputs of the released layouts.
+     - Serious
+     - The grade has its own constraints at 1,000 ps, its own mode settings,
+       its own flow settings folder and a design file with ``core_clk`` at
+       1.0 ns.
+     - The grade's constraint check at 1.0 ns (``make check-flow-vsu1g``, in
+       ``make signoff`` and CI, fault ``unconstrained_outputs_in_grade``),
+       the sign-off's timing of ``vsu1g`` at 1.0 ns, and the record check
+       of ``base``, ``eco1`` and ``eco2`` unchanged in the release 1.2 run
+   * - V2
+     - Moving a macro moves the supply pins, which are the M7 straps above
+       it. A top level built for ``eco2`` then lands its vias on
+       obstruction, while a check of the grade's own abstract still passes.
+     - Serious
+     - The grade keeps the released floorplan. Macros, pins and power grid
+       stay where they are, and only the standard cells are placed afresh.
+     - ``make check-abstract-vsu1g`` (against the abstract of ``eco2``,
+       fault ``moved_strap_in_abstract``), ``make check-vsu1g`` (macros and
+       supply shapes against the released ``base``, fault
+       ``turned_bank_in_grade``), and the sign-off's frozen pins, pin order
+       and outline against the released ``base``
+   * - V3
+     - The miss path could not ship. If every attempt placed at -70 ps, no
+       routed layout or hand-off would exist, and a release run with the
+       release bars fails on any open item.
+     - Serious
+     - The best attempt is routed and signed off in every mode whatever its
+       slack. While the grade has listed misses, it runs without the
+       release bars and reads SIGNOFF OPEN, and the README says that it is
+       not signed off.
+     - The release 1.2 record (``runs/release-1.2.rst``), with the grade's
+       verdict and rows as they came
+   * - V4
+     - The timing guidance aimed at the wrong paths. It named the
+       single-cycle loops and every path within 110 ps of the worst. Every
+       budget shrinks by 111 ps, so the failing paths are those with less
+       than 111 ps of slack, and the run records named the sampler's
+       cross-multiplication and the closed-batch queue entries first. The
+       sampler cannot take more cycles per candidate, since the new bounds
+       apply 16 edges after the epoch's end.
+     - Serious
+     - The plan names the sampler and writeback paths first and keeps the
+       16-edge bound. The loops are listed as paths that no register may
+       cut.
+     - The first placement at 1.0 ns of the ``eco2`` RTL, before any RTL
+       change, with its 100 worst endpoints by start and end unit
+       (``runs/vsu1g.rst``, section First placement)
+   * - V5
+     - The plan gave the die as the core.
+     - Minor
+     - Both are given (die 119.34 x 188.46 um, core 115.02 x 184.14 um).
+     - The specification's section Speed grade vsu1g, and the sign-off's
+       frozen outline

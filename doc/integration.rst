@@ -5,7 +5,9 @@ This guide is for you if you place ``vsu`` in a chip. The ports and their
 behaviour are in the interface guide, and the design in the specification.
 The views are built by ``make handoff`` into ``build/flow/handoff/`` for the
 base design and into ``build/eco1/flow/handoff/`` and
-``build/eco2/flow/handoff/`` for its two revisions.
+``build/eco2/flow/handoff/`` for its two revisions. The views of the 1.0 GHz
+grade ``vsu1g`` are built by ``make handoff-vsu1g`` into
+``build/vsu1g/flow/handoff/``. ``make signoff`` builds all four sets.
 
 Revisions
 ---------
@@ -40,6 +42,39 @@ one, and its abstract equals the base's.
        returns the local one. ``id`` bits 7:0 read 0x03
      - Six more flip-flops join existing scan chains. Timing models differ
        slightly
+
+Speed grade vsu1g
+~~~~~~~~~~~~~~~~~
+
+``vsu1g`` is the block for the processor's faster part, whose memory-side
+cache runs at 1.0 GHz. It is a drop-in for ``eco2``, with the same ports,
+registers, ``id`` and cycle behaviour. Its abstract equals that of ``eco2`` in
+outline, signal pins, supply pins and obstructions, so a top level built for
+``eco2`` takes it unchanged. ``make check-abstract-vsu1g`` compares the two
+abstracts, and ``make check-vsu1g`` holds the grade's macros and supply shapes
+to those of the released ``base``.
+
+The grade is not made from the routed ``eco2``. Its standard cells are placed
+afresh on the released floorplan, and its clock tree and scan chains are
+built afresh. Its timing models differ from those of ``eco2``, because its
+clock is faster and its cells are placed afresh. Its timing models,
+constraints and scan chains are its own, so use the views from
+``build/vsu1g/flow/handoff/`` and not those of ``eco2``.
+
+For this part, constrain the chip's ``core_clk`` at 1.0 ns. The port budgets
+under Port budgets stay in picoseconds, so the logic outside the block keeps
+the same budget as for ``eco2``. The shorter period is taken entirely from
+the paths inside the block.
+
+``make signoff`` runs the sign-off of ``vsu1g`` together with those of
+``base``, ``eco1`` and ``eco2``. The grade is not signed off: the
+testbench's ``watermark`` run watches too few ``core_clk`` cycles at 1.0 ns
+for the write-queue level to climb back after ``fm_rst_n``, which also
+leaves its coverage and mutant checks unmeasured, and the testbench is
+locked in this release. Every other check passed. In release 1.2 the grade
+held setup +27.7 ps at SS and hold +10.7 ps at FF at 1.0 ns, an insertion
+delay of 222.6 ps at SS with the port registers' mean arrival at 196.4 ps,
+a static drop of 0.79% on VDD, and 87.1 mW on the workload at TT.
 
 Views
 -----
@@ -84,12 +119,12 @@ you can route over it on M8 and M9.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 900 MHz and ``fm_clk`` at 800 MHz, asynchronous to each
-other. The block's insertion delay on ``core_clk`` is about 200 ps at SS, and
-its port budgets count from the mean clock arrival at the registers, so the
-top should balance its own sinks to that arrival. Drive each reset
-asynchronously low. Each is released inside the block through its own
-synchronizer, and either can be asserted alone.
+``core_clk`` runs at 900 MHz (1.0 GHz in ``vsu1g``) and ``fm_clk`` at 800 MHz,
+asynchronous to each other. The block's insertion delay on ``core_clk`` is
+about 200 ps at SS in the revisions, and its port budgets count from the mean
+clock arrival at the registers, so the top should balance its own sinks to that
+arrival. Drive each reset asynchronously low. Each is released inside the block
+through its own synchronizer, and either can be asserted alone.
 
 Port budgets
 ------------
@@ -174,7 +209,10 @@ Test
 The block has 17 scan chains: chains 0 to 15 on ``core_clk`` with about 483
 flip-flops each, and chain 16 on ``fm_clk``. In ``base`` the core chains hold
 482 or 483 flip-flops, in ``eco1`` 482 to 485, and in ``eco2`` 483 to 485;
-the hand-off netlist of each revision gives the order. The scan flip-flops have only
-an inverted output, so a chain of odd length inverts the shifted data. The
-reset synchronizers' flip-flops are not in any chain. Hold ``scan_en`` at 0
-in functional mode. It also enables every clock gate during shift.
+the hand-off netlist of each revision gives the order. The chains of
+``vsu1g`` are stitched afresh, so their order and lengths differ from those
+of ``eco2``. Its chain file ``build/vsu1g/flow/scan_chains.tsv`` gives them,
+and its chain 16 holds 21 flip-flops. The scan flip-flops have only an
+inverted output, so a chain of odd length inverts the shifted data. The reset
+synchronizers' flip-flops are not in any chain. Hold ``scan_en`` at 0 in
+functional mode. It also enables every clock gate during shift.

@@ -25,7 +25,7 @@ the pseudo-channel.
    * - ``core_clk``
      - in
      -
-     - Core clock, 900 MHz
+     - Core clock, 900 MHz (1.0 GHz in ``vsu1g``)
    * - ``fm_clk``
      - in
      -
@@ -609,6 +609,12 @@ same in all three:
 
 Reading ``id`` is the only way for software to know whether the watermark
 rule acts.
+
+The speed grade ``vsu1g`` is built for a ``core_clk`` period of 1.0 ns. It
+behaves as ``eco2`` at every port and register, cycle for cycle, and its
+``id`` bits 7:0 read 0x03. Only the ``core_clk`` period differs, so software
+cannot tell it from ``eco2`` and has no need to. Everything that this guide
+says of ``eco2`` holds for ``vsu1g``.
 
 Watermark rule (eco1)
 ~~~~~~~~~~~~~~~~~~~~~

@@ -426,3 +426,130 @@ cells in each of the 20 slots, because each slot compares its count with both
 polarities of every threshold bit, plus the CXL register, its write and read
 logic. This is far more than the 40 gates first estimated for a single
 comparison, and the run records give the counts measured on the layout.
+
+Speed grade vsu1g
+-----------------
+
+The processor's faster part runs its memory-side cache at 1.0 GHz, and
+``vsu1g`` is the block for that part. Its top module, clocks, modes and ports
+are those of ``vsu``. It has the function, the register map, the ``id`` and
+the cycle behaviour of ``eco2`` at every port, so it can be placed wherever
+``eco2`` stands.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+Only ``core_clk`` changes. Its period is 1.0 ns at SS, 0.63 V, 100 C, with
+5% OCV and 33 ps setup and 8 ps hold uncertainty. Every other target holds as
+in the revisions: ``fm_clk`` at 800 MHz, scan shift at 100 MHz, hold at SS and
+FF, SLVT for at most 25% of cells, a static drop within 2% per rail at 3 mW
+per SRAM, and signals on M1 to M7. The decision still leaves at edge 7,
+because the tag pipeline samples it there.
+
+The port budgets stay in picoseconds, so every budget inside the block is
+111 ps shorter than in the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget at SS, 0.63 V, 100 C
+   * - Register to register
+     - 1,000 ps less 33 ps uncertainty and 5% derate
+   * - Input port to first register
+     - 1,000 - 390 - 33 = 577 ps
+   * - Register to decision output
+     - 1,000 - 445 - 33 = 522 ps
+   * - Writeback output, ``wb_ready`` input
+     - 1,000 - 610 - 33 = 357 ps
+
+Layout
+~~~~~~
+
+The grade uses the released floorplan. The die (119.34 x 188.46 um) and the
+core (115.02 x 184.14 um) are those of the revisions, the signal pins have the
+same shapes and order, the twelve SRAMs stand in the same places, and the
+power grid is the same. Its abstract therefore offers the top level the same
+supply pins and obstructions as that of ``eco2``.
+
+The standard cells are placed afresh, so the grade is a new implementation
+from RTL to GDS and not an ECO of ``eco2``. Synthesis at 1.0 ns gives about 6%
+more cell area, and the netlist may fill up to 50% of the frozen core at the
+start, where the revisions keep to 46%. The clock tree is built afresh. The
+scan chains are stitched afresh into 17 chains, 16 on ``core_clk`` and one of
+21 flip-flops on ``fm_clk``, so their order and lengths differ from those of
+``eco2``.
+
+Sources
+~~~~~~~
+
+The grade is built from the ``eco2`` sources and a patch of its own. None of
+the revisions' inputs change, because they are inputs of the released
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Contents
+   * - ``eco/vsu1g.patch``
+     - The RTL changes for speed and ``core_clk`` at 1.0 ns in the design
+       file. It touches no testbench or model file.
+   * - ``constraints/vsu1g/func.sdc``
+     - The revisions' functional constraints with ``core_clk`` at 1,000 ps
+   * - ``constraints/vsu1g/shift.sdc``
+     - The revisions' shift constraints
+   * - ``flow/vsu1g/settings.tcl``
+     - The revisions' flow settings, with a starting utilization of 50%
+   * - ``signoff/vsu1g.toml``
+     - Sign-off configuration, with its limits in
+       ``signoff/vsu1g.limits.toml``
+
+Changes for speed
+~~~~~~~~~~~~~~~~~
+
+Every path that has less than 111 ps of slack in the revisions fails at
+1.0 ns until it is shortened. The run records of the revisions name the
+sampler's cross-multiplication first and the writeback's closed-batch queue
+entries next. Synthesized and placed at 1.0 ns, the ``eco2`` RTL had its 100
+worst endpoints in the closed-batch queue, from the selectors' S4 way, and
+the sampler's compare came first after routing.
+
+No change may move an output by a cycle. Logic can move between the existing
+stages, be computed a stage early from registered inputs, be duplicated, or
+be encoded differently. The sampler's new bounds still apply 16 edges after
+the accept that ended the epoch, so the sampler cannot spend more cycles on
+each candidate. Four loops close within one cycle and must stay
+single-cycle, so no register may cut them:
+
+* the allocations of both pipelines into the next edge's row match,
+* the drain's link from the bank output to the bank address,
+* the free-map pick into the allocation,
+* the bypass of the state read from S3 to S5.
+
+The grade makes these changes:
+
+* Each selector also gives its one-hot victim ahead of its S4 register, and
+  each pipeline registers the victim's tag at S4. An allocation's row key
+  then starts at a register instead of the 8-to-1 tag selection by the S4
+  way. The S4 tag register keeps only the 72 bits that a configuration reply
+  carries.
+* Each open-batch slot counts the age that it will have at the next edge and
+  compares it with the age limit of the next edge, which the configuration
+  registers give, so a batch's expiry is a register. An age saturates as
+  before.
+* The take of a batch's last descriptor is registered and subtracted from
+  the closed-batch count one edge later, so ``wb_ready`` reaches a single
+  flip-flop there. The count that admission, the forced close and the
+  further close read is the same in every cycle.
+* The heads closed at an edge wait one cycle in three stage registers before
+  they enter the closed-batch queue. The drain reads a head from the stage
+  while it waits there, so a head reaches the drain in the same cycle as
+  before.
+* The sampler compares the candidate's product with the best's by one
+  carry-save level and one prefix carry, and forms both products of a step
+  in every cycle by carry-save trees, with ``second_q`` choosing at the
+  partial-product registers. The schedule of three cycles a candidate is
+  unchanged.
