@@ -192,8 +192,9 @@ Speed grade
 -----------
 
 The section Speed grade vsu1g of the plan, with the grade's locked limits and
-its work order, was read in the same way, looking for places where the plan
-fails against its budgets or its own rules.
+its work order, was read for places where the plan fails against its budgets
+or its own rules, before the grade's RTL changed. Each finding has the run or
+test that answers it.
 
 .. list-table::
    :header-rows: 1
