@@ -259,3 +259,56 @@ list no ``needs``. The build held 8.2 GB, and each copy 2.6 GB, with
 ``build/ci`` and ``build/signoff``, so the stage databases were copied
 without them. Whether a larger build keeps them in the copies was not
 tried.
+
+The grade's own inputs
+----------------------
+
+The 1.0 GHz grade ``vsu1g`` has its own constraints, its abstract must equal
+``eco2``'s, and its pins, macros and grid must stand where the released base
+has them. Each own check that reads one of these inputs of the grade has a
+fault in ``signoff/vsu1g.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Fault
+     - Check
+     - Planted
+   * - ``moved_strap_in_abstract``
+     - ``check-abstract-vsu1g``
+     - ``damage_view.py ... strap VDD`` moves the first M7 shape of VDD in
+       the grade's abstract east by one and a half strap widths
+   * - ``unconstrained_outputs_in_grade``
+     - ``check-flow-vsu1g``
+     - ``vsu1g_unconstrained_outputs.patch`` takes ``dec0_data`` out of the
+       grade's shift constraints
+   * - ``swapped_west_pins_in_grade``
+     - ``check-placed-vsu1g``
+     - ``swap_west_pins`` in the grade's placed database
+   * - ``turned_bank_in_grade``
+     - ``check-vsu1g``
+     - ``rotate_state_bank`` in the grade's routed database
+
+All four were caught in the whole sign-off of attempt 0 (run ``vsu1g-a0``,
+commit 5406b62) and again on the final layout (commit 9bc58c0), each
+printing the line that its entry names. The abstract comparison
+(``scripts/compare_abstract.py``) was also tried by hand on a copy of
+``eco2``'s abstract with one VDD strap moved by 0.54 um, where it failed
+``supply_pins`` and passed the rest. These entries list ``needs`` for the
+databases that they read.
+
+Databases for the faults
+------------------------
+
+With all four levels built, the build folder passes 3 GB, and the sign-off
+then copies built files of over 1 MB into a fault's copy only where the
+fault lists them under ``needs``. The first release 1.2 run (commit bf71f4a)
+failed ``faults`` on 17 of the base's 29 entries for that reason: their
+copies lacked the base's databases. Every fault of ``signoff/vsu.toml`` and
+``signoff/vsu_eco1.toml`` now lists the databases, parasitics, chain tables,
+netlists and hand-off views that its build and command read. Run
+``faults-needs`` built the base and ``eco1`` alone, added a 3.5 GB
+placeholder file to the build folder so that the copy rule applied, and ran
+``signoff run ... --only faults`` on both: 29 of 29 and 1 of 1 caught, with
+the placeholder the only file left out of the copies.

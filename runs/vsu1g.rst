@@ -8,6 +8,15 @@ settings (``flow/vsu1g``). This record gives the first placement at 1.0 ns
 before any RTL change, each attempt with its cause, change and figures, and
 the grade's sign-off.
 
+.. figure:: vsu1g.png
+   :alt: Floorplan of vsu1g
+   :width: 480
+
+   The grade's routed floorplan from attempt 1 (commit 9bc58c0), drawn by
+   ``flow/floorplan_picture.tcl`` in ``make vsu1g``: the released macros,
+   pins and ``core_clk`` trunk, and cells coloured by unit as in the
+   README's picture of the base.
+
 First placement
 ---------------
 
@@ -329,3 +338,13 @@ and 222.6 ps of insertion at SS), the scan shift through all 17 chains of the
 routed netlist, the four-state reset run, the netlist's equivalence with
 its RTL, and the macros and supply shapes against the released base. All
 passed.
+
+The sign-off's other checks ran beside the record run on the same layout
+(``--only`` design, gatesim, equiv, rtl, structure, crossings, frozen,
+faults, macros, grid, drc, lvs, ir, corners, parasitics, clocks, electrical,
+sdc, goals). All passed but two. ``gatesim`` was open on its two listed rows
+(``watermark`` on both netlists). ``goals`` failed only because that run
+measured none of the figures that the goals read; the record run measured
+them (2,000 decisions and 1,000 drains per 1,000 cycles, latency 7, die
+22,490.8 um2), and each lies within its goal. The static drop read 0.79% on
+VDD and 0.68% on VSS, and the grade's four planted faults were caught.

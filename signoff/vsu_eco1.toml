@@ -28,3 +28,4 @@ name = "turned_bank_in_revision"
 build = "make -s -f Makefile -f tests/cases/faults/faults.mk plant FAULT=rotate_state_bank DB=build/eco1/flow/final/vsu.odb"
 command = "make check-eco1"
 says = "FAIL check eco: macros or supply shapes differ from the start"
+needs = ["build/flow/*.odb", "build/flow/*.def", "build/flow/*.spef", "build/flow/*.tsv", "build/flow/final/*", "build/flow/synth/*", "build/flow/handoff/*", "build/eco1/flow/final/*", "build/eco1/flow/*.tsv", "build/eco1/flow/*.spef", "build/eco1/flow/synth/*"]
