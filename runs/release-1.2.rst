@@ -1,0 +1,34 @@
+Release 1.2
+===========
+
+Release 1.2 is to ship the three revisions of release 1.1 unchanged and the
+1.0 GHz grade ``vsu1g`` beside them, from one ``make signoff
+SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release`` on a fresh clone
+with an empty build folder. That run synthesizes and lays out the base,
+applies the two patches and runs both ECO stages, lays out the grade from
+its own patched RTL, and then signs off the four levels, three side by
+side, with their hand-off views and the project's own checks. The
+revisions run with the release bars. The grade has listed rows in
+``tb/pending``, so it runs without them, as the Makefile does for it while
+rows stand.
+
+Runs so far
+-----------
+
+* ``release-1.2-a`` on a fresh clone of commit bf71f4a: ``base`` passed
+  every check but ``faults``, including ``record`` (19 of 19 figures held
+  to release 1.1). ``faults`` failed on 17 of 29 entries, since with four
+  levels built the folder passes 3 GB and the faults' copies then lacked the
+  base's databases. The other levels had not ended when the run was
+  stopped, and none of their verdicts is claimed.
+* Commit 874378b lists each fault's inputs under ``needs``; run
+  ``faults-needs`` then caught 29 of 29 and 1 of 1 with the copy rule in
+  force (``runs/own-checks.rst``).
+* ``release-1.2-b`` on a fresh clone of commit 874378b was started and had
+  not ended when this record was written. Its verdicts, figures and the
+  table of each level's setup, hold, cells, SLVT share and power belong
+  here once it ends.
+
+Until then the revisions' figures are those of release 1.1 (run
+``release-1.1``, commit 5a75893) and the grade's those of its record run
+(``record-vsu1g``, commit 9bc58c0, ``runs/vsu1g.rst``).
