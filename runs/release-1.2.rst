@@ -24,10 +24,14 @@ Runs so far
 * Commit 874378b lists each fault's inputs under ``needs``; run
   ``faults-needs`` then caught 29 of 29 and 1 of 1 with the copy rule in
   force (``runs/own-checks.rst``).
-* ``release-1.2-b`` on a fresh clone of commit 874378b was started and had
-  not ended when this record was written. Its verdicts, figures and the
-  table of each level's setup, hold, cells, SLVT share and power belong
-  here once it ends.
+* ``release-1.2-b`` on a fresh clone of commit 874378b, started 15:40 UTC
+  on 2026-12-22. At 17:09 its log read ``SIGNOFF PASS vsu`` (30 checks
+  passed, ``faults`` 29 of 29, ``record`` 19 of 19) and ``SIGNOFF PASS
+  vsu-eco1`` (31 passed, ``faults`` 1 of 1, ``record`` 20 of 20), each with
+  the release bars and followed by every project check of the level
+  passing. ``eco2`` and ``vsu1g`` had not ended then, and their verdicts
+  are not claimed. The run's figures, held to ``runs/signoff.csv`` by the
+  record check, were not yet copied here.
 
 Until then the revisions' figures are those of release 1.1 (run
 ``release-1.1``, commit 5a75893) and the grade's those of its record run
