@@ -29,8 +29,8 @@ Runs so far
   passed, ``faults`` 29 of 29, ``record`` 19 of 19) and ``SIGNOFF PASS
   vsu-eco1`` (31 passed, ``faults`` 1 of 1, ``record`` 20 of 20), each with
   the release bars and followed by every project check of the level
-  passing. ``eco2`` and ``vsu1g`` had not ended then, and their verdicts
-  are not claimed. The run's figures, held to ``runs/signoff.csv`` by the
+  passing. At 17:27 it read ``SIGNOFF PASS vsu-eco2`` (30 passed) as well.
+  ``vsu1g`` had not ended then, and its verdict is not claimed. The run's figures, held to ``runs/signoff.csv`` by the
   record check, were not yet copied here.
 
 Until then the revisions' figures are those of release 1.1 (run
