@@ -30,8 +30,11 @@ Runs so far
   vsu-eco1`` (31 passed, ``faults`` 1 of 1, ``record`` 20 of 20), each with
   the release bars and followed by every project check of the level
   passing. At 17:27 it read ``SIGNOFF PASS vsu-eco2`` (30 passed) as well.
-  ``vsu1g`` had not ended then, and its verdict is not claimed. The run's figures, held to ``runs/signoff.csv`` by the
-  record check, were not yet copied here.
+  ``vsu1g`` had not ended then, and its verdict is not claimed. The run
+  was stopped with the machine before its end, so it records nothing.
+* ``release-1.2-c`` on a fresh clone of commit 34ec44b, whose sign-off
+  inputs equal those of 874378b, started 18:21 UTC on 2026-12-22 with the
+  same command and an empty build folder.
 
 Until then the revisions' figures are those of release 1.1 (run
 ``release-1.1``, commit 5a75893) and the grade's those of its record run
