@@ -1,22 +1,156 @@
 Release 1.2
 ===========
 
-Release 1.2 is to ship the three revisions of release 1.1 unchanged and the
-1.0 GHz grade ``vsu1g`` beside them, from one ``make signoff
-SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release`` on a fresh clone
-with an empty build folder. That run synthesizes and lays out the base,
-applies the two patches and runs both ECO stages, lays out the grade from
-its own patched RTL, and then signs off the four levels, three side by
-side, with their hand-off views and the project's own checks. The
-revisions run with the release bars. The grade has listed rows in
-``tb/pending``, so it runs without them, as the Makefile does for it while
-rows stand.
+Release 1.2 ships the three revisions of release 1.1 unchanged and the
+1.0 GHz grade ``vsu1g`` beside them. ``make signoff SIGNOFF_JOBS=3
+SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+34ec44b with an empty build folder (run ``release-1.2-c``, 18:21 to 20:55
+UTC on 2026-12-22, 154 minutes). It synthesized and laid out the base,
+applied the two patches and ran both ECO stages, laid out the grade from its
+own patched RTL on the released floorplan, and then signed off the four
+levels, three side by side, each with its hand-off views built and read
+back and the project's own checks of the level. The revisions ran with the
+release bars. The grade has listed rows in ``tb/pending``, so it ran
+without them, as the Makefile does for it while rows stand. Commits after
+34ec44b change only documents and run records, none of them an input of the
+sign-off.
 
-Runs so far
------------
+.. code-block:: text
+
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: every step of base passed
+   SIGNOFF PASS vsu-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: every step of eco1 passed
+   SIGNOFF PASS vsu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: every step of eco2 passed
+   vsu1g has open rows, so it runs without --release
+   SIGNOFF OPEN vsu1g (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+   signoff: every step of vsu1g passed, with its sign-off open on the rows that the pending lists give
+   signoff: every step of base, eco1, eco2 and vsu1g passed, vsu1g open on its listed rows
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - base
+     - eco1
+     - eco2
+     - vsu1g
+   * - Verdict
+     - SIGNOFF PASS with ``--release`` (30 checks)
+     - SIGNOFF PASS with ``--release`` (31 checks)
+     - SIGNOFF PASS with ``--release`` (30 checks)
+     - SIGNOFF OPEN, not signed off (27 passed, 4 open)
+   * - ``core_clk`` period
+     - 1.111 ns
+     - 1.111 ns
+     - 1.111 ns
+     - 1.0 ns
+   * - Setup slack, ``func``, SS
+     - +32.6 ps
+     - +32.6 ps
+     - +32.6 ps
+     - +27.7 ps
+   * - Hold slack, ``func``, SS and FF
+     - +26.9, +12.1 ps
+     - +26.5, +12.0 ps
+     - +26.4, +12.1 ps
+     - +32.3, +10.7 ps
+   * - Static drop, VDD
+     - 0.75%
+     - 0.75%
+     - 0.75%
+     - 0.79% (VSS 0.68%)
+   * - Placed cells
+     - 50,334
+     - 50,486
+     - 50,773
+     - 52,740
+   * - SLVT share of the routed cells
+     - 11.2%
+     - 11.7%
+     - 12.5%
+     - 8.6%
+   * - Power on the workload at TT
+     - 81.9 mW
+     - 82.0 mW
+     - 82.0 mW
+     - 87.1 mW
+   * - Clock skew, insertion at SS (own check)
+     - 22.7, 222.9 ps
+     - 22.7, 223.0 ps
+     - 24.7, 225.2 ps
+     - 16.5, 222.6 ps
+   * - Cells added, moved, resized, removed
+     - not applicable
+     - 152, 0, 146, 0 against ``base``
+     - 288, 0, 200, 1 against ``eco1``
+     - placed afresh; see below
+   * - DRC violations, LVS
+     - 0, pass
+     - 0, pass
+     - 0, pass
+     - 0, pass
+   * - Planted faults caught
+     - 29 of 29
+     - 1 of 1
+     - none listed
+     - 4 of 4
+   * - Record check
+     - 19 of 19 items
+     - 20 of 20
+     - 20 of 20
+     - 19 of 19
+
+Every figure lies within the record check's bounds of ``runs/signoff.csv``,
+and those of ``base``, ``eco1`` and ``eco2`` equal release 1.1's (run
+``release-1.1``, commit 5a75893). The skew and insertion are the project's
+own clock check on the routed tree; the sign-off's own skew figure for the
+grade reads 14.4 ps.
+
+The grade against eco2
+----------------------
+
+The grade is ``eco2``'s sources with the patch ``eco/vsu1g.patch``, which
+gives ``core_clk`` 1.0 ns in the grade's design file and makes five changes
+for speed in ``vsu``, ``vsu_config``, ``vsu_pipeline``, ``vsu_sampler``,
+``vsu_selector`` and ``vsu_writeback``: the victim's tag registered at S4,
+the batch expiry as a register with the take subtracted one edge late, the
+slot age counted one ahead with a staged push into the closed-batch queue,
+the sampler's compare as one carry-save level, and both sampler products
+formed in every cycle of a step. The run record ``runs/vsu1g.rst`` gives
+each with the paths that it fixes and their slack before and after.
+
+In this run synthesis gave the grade 43,244 cells (``eco2``: 41,980) and
+7,718 registers (7,758); the routed grade has 52,740 placed cells against
+``eco2``'s 50,773 (1,967 more), with 4,560 SLVT cells against 6,353. Its
+netlist is proved equal to its own RTL (7,718 of 7,718 registers, 229 of
+229 outputs). Its abstract equals ``eco2``'s (outline, 694 signal pins, 32
+supply pin shapes, 125 obstruction shapes), its 12 macros and 44,942 supply
+shapes equal the released base's, and the frozen pins, pin order and
+outline passed against the released base.
+
+The grade's open rows
+---------------------
+
+The four open checks are the five rows of ``tb/pending``, all from one
+cause. The locked testbench's ``watermark`` run, case 8 (``fm_rst_n`` with
+the level above watermark 50), watches 80 ``core_clk`` cycles. The level in
+use climbs back one step per ``fm_clk`` cycle after the reset, as in
+``eco2``; at 1.0 ns, 67 ``core_clk`` cycles after the release hold 53.6
+``fm_clk`` cycles (59.6 at 1.111 ns), so the window ends before the level
+passes 50 again. The run fails on the RTL (``bench``) and on both netlists
+(``gatesim``, from every start), and ``coverage`` and ``mutants``, which
+need every run to pass, were not measured. Every other check of the grade
+passed, as did each of its own checks. The testbench is locked in this
+release, so the grade stays open and is not signed off.
+
+Runs before this one
+--------------------
 
 * ``release-1.2-a`` on a fresh clone of commit bf71f4a: ``base`` passed
-  every check but ``faults``, including ``record`` (19 of 19 figures held
+  every check but ``faults``, including ``record`` (19 of 19 items held
   to release 1.1). ``faults`` failed on 17 of 29 entries, since with four
   levels built the folder passes 3 GB and the faults' copies then lacked the
   base's databases. The other levels had not ended when the run was
@@ -32,10 +166,5 @@ Runs so far
   passing. At 17:27 it read ``SIGNOFF PASS vsu-eco2`` (30 passed) as well.
   ``vsu1g`` had not ended then, and its verdict is not claimed. The run
   was stopped with the machine before its end, so it records nothing.
-* ``release-1.2-c`` on a fresh clone of commit 34ec44b, whose sign-off
-  inputs equal those of 874378b, started 18:21 UTC on 2026-12-22 with the
-  same command and an empty build folder.
-
-Until then the revisions' figures are those of release 1.1 (run
-``release-1.1``, commit 5a75893) and the grade's those of its record run
-(``record-vsu1g``, commit 9bc58c0, ``runs/vsu1g.rst``).
+* ``release-1.2-c``, above, on a fresh clone of commit 34ec44b, whose
+  sign-off inputs equal those of 874378b.
