@@ -72,9 +72,10 @@ testbench's ``watermark`` run watches too few ``core_clk`` cycles at 1.0 ns
 for the write-queue level to climb back after ``fm_rst_n``, which also
 leaves its coverage and mutant checks unmeasured, and the testbench is
 locked in this release. Every other check passed. In the release 1.2 run
-(``release-1.2-c``, commit 34ec44b) the grade held setup +27.7 ps at SS and hold +10.7 ps at FF at 1.0 ns, an insertion
-delay of 222.6 ps at SS with the port registers' mean arrival at 196.4 ps,
-a static drop of 0.79% on VDD, and 87.1 mW on the workload at TT.
+(``release-1.2-c``, commit 34ec44b) the grade held setup +27.7 ps at SS and
+hold +10.7 ps at FF at 1.0 ns, an insertion delay of 222.6 ps at SS with
+the port registers' mean arrival at 196.4 ps, a static drop of 0.79% on
+VDD, and 87.1 mW on the workload at TT.
 
 Views
 -----

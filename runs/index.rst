@@ -190,6 +190,16 @@ follows the table.
      - 0
      - 7,340
      - 52,740 placed (43,244 synthesized)
+   * - release-1.2-c
+     - 34ec44b
+     - sign-off, whole, four levels, three side by side from a clean clone; base, eco1 and eco2 with the release bars, vsu1g without (open on its listed rows)
+     - +33, +33, +33, +28 (vsu1g at 1.0 ns)
+     - 0
+     - +12, +12, +12, +11 (FF)
+     - 0
+     - 0
+     - 7,207, 7,222, 7,262, 7,340
+     - 50,334, 50,486, 50,773, 52,740 placed
 
 Records
 -------
@@ -212,3 +222,4 @@ Records
    eco-room
    mutants
    vsu1g
+   release-1.2
