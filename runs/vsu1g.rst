@@ -348,3 +348,10 @@ measured none of the figures that the goals read; the record run measured
 them (2,000 decisions and 1,000 drains per 1,000 cycles, latency 7, die
 22,490.8 um2), and each lies within its goal. The static drop read 0.79% on
 VDD and 0.68% on VSS, and the grade's four planted faults were caught.
+
+The release 1.2 run ``release-1.2-c`` (commit 34ec44b) rebuilt the grade
+from an empty build folder and ran its whole sign-off in one run: SIGNOFF
+OPEN with 27 checks passed, ``goals`` among them, and four open on the five
+listed rows (``bench``, ``gatesim``, ``coverage``, ``mutants``). Its
+figures equal those above, and each of the grade's own checks passed again
+(``runs/release-1.2.rst``).
