@@ -4,9 +4,9 @@ ifndef CHECKS_MK
 CHECKS_MK := tools/checks.mk
 
 CI_DIR := build/ci
-CI_STEP_TIMEOUT := 1800
+CI_STEP_TIMEOUT := 2700
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-revisions layout check-flow equiv-layout ci-early check-placed xprop scan-shift ci-grade
+CI_STEPS := ci-benches layout check-flow equiv-layout ci-early check-placed xprop scan-shift ci-grade
 CI_LAYOUT_STEPS := check-flow equiv-layout ci-early check-placed scan-shift
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f $(CHECKS_MK)
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -36,9 +36,18 @@ CI_REVISION_CONFIGS := $(DESIGN_NAME)_eco1 $(DESIGN_NAME)_eco2 vsu1g
 ci-revisions: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
 	@$(CI_MAKE) -k -j $(words $(CI_REVISION_CONFIGS)) --output-sync=target $(addprefix ci-config-,$(CI_REVISION_CONFIGS))
 
+CI_REVISION_THREADS := $(THREADS)
 ci-config-%:
 	@echo "== function checks of $*: $(CI_REVISION_CHECKS)"
-	@timeout $(CI_STEP_TIMEOUT) signoff run signoff/$*.toml -j $(THREADS) --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$*
+	@timeout $(CI_STEP_TIMEOUT) signoff run signoff/$*.toml -j $(CI_REVISION_THREADS) --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/$*
+
+# The base's function checks and the three patched benches side by side, since bench runs take most of CI's time:
+# four jobs for the base, which also runs coverage and mutants, and three for each of the others, 13 in all. The
+# runs' results do not depend on the job count.
+.PHONY: ci-benches
+ci-benches: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
+	@$(CI_MAKE) -k -j $(words ci-function $(CI_REVISION_CONFIGS)) --output-sync=target CI_REVISION_THREADS=3 \
+	    ci-function $(addprefix ci-config-,$(CI_REVISION_CONFIGS))
 
 # The grade's flow through placement and its constraints checked there, since they are its own
 ci-grade: build/vsu1g/sources.sha256
