@@ -146,6 +146,51 @@ need every run to pass, were not measured. Every other check of the grade
 passed, as did each of its own checks. The testbench is locked in this
 release, so the grade stays open and is not signed off.
 
+CI time
+-------
+
+``.ci/run`` ran on the same machine, idle, from a fresh clone with an
+empty build folder and an empty HOME (15 cores, 47 GB). Run
+``ci-idle-1`` on commit faa2fab ran the base's function checks and then
+the three patched benches; commit 81362fe runs all four side by side
+(``ci-benches``), and run ``ci-idle-2`` on it took 1,753 s. Both passed
+every step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``ci-idle-1`` (faa2fab)
+     - ``ci-idle-2`` (81362fe)
+   * - Base's function checks (lock, design, bench, coverage, mutants)
+     - 1,022 s
+     - 1,439 s, side by side
+   * - Benches of ``eco1``, ``eco2``, ``vsu1g`` (design, bench)
+     - 1,319 s
+     - (in the line above)
+   * - Layout through detailed placement
+     - 63 s
+     - 82 s
+   * - Constraints, equivalence, early sign-off, placement, four-state,
+       scan shift
+     - 158 s
+     - 153 s
+   * - Grade's layout through placement and its constraints
+     - 64 s
+     - 79 s
+   * - Total
+     - 2,626 s (44 minutes)
+     - 1,753 s (29 minutes)
+
+In ``ci-idle-2`` the base's bench and coverage ended after 1,028 s and its
+mutants after 1,110 s, ``eco1``'s bench after 777 s, and those of ``eco2``
+and ``vsu1g`` after 1,433 s and 1,437 s. By the times of their build
+folders, compiling the bench took 11 minutes for the base, 13 for
+``eco1`` and 24 each for ``eco2`` and ``vsu1g``, side by side; the runs
+themselves took the rest. Why the last two builds take twice as long was
+not examined. The grade's bench reads OPEN on its listed ``watermark`` row
+there, as in the sign-off.
+
 Runs before this one
 --------------------
 
