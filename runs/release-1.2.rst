@@ -189,10 +189,11 @@ folders, compiling the bench took 11 minutes for the base, 13 for
 ``eco1`` and 24 each for ``eco2`` and ``vsu1g``, side by side; the runs
 themselves took the rest. The compile waits on one C++ file, the first
 of Verilator's output, which holds 11.0 MB of code for the base, 14.8 MB
-for ``eco1`` and 19.0 MB for ``eco2`` and ``vsu1g``, whose patched
-benches add their cases to the bench's timed procedures; the other files
-are under 0.8 MB each. Shortening that build means changing the testbench,
-which is locked in this release. The grade's bench reads OPEN on its listed ``watermark`` row
+for ``eco1`` and 19.0 MB for ``eco2`` and ``vsu1g``; the other files are
+under 0.8 MB each. The patches of ``eco1`` and ``eco2`` add 338 and 315
+lines to the bench, and the bench of ``eco2`` and the grade holds both.
+Shortening that build means changing the testbench, which is locked in
+this release. The grade's bench reads OPEN on its listed ``watermark`` row
 there, as in the sign-off.
 
 Runs before this one
