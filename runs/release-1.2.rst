@@ -12,8 +12,10 @@ levels, three side by side, each with its hand-off views built and read
 back and the project's own checks of the level. The revisions ran with the
 release bars. The grade has listed rows in ``tb/pending``, so it ran
 without them, as the Makefile does for it while rows stand. Commits after
-34ec44b change only documents and run records, none of them an input of the
-sign-off.
+34ec44b change documents and run records, and in ``tools/checks.mk`` CI's
+order of steps and the time limit of a step (30 to 45 minutes, which the
+own checks of ``make signoff`` share); none of them changes a source,
+constraint, flow setting or sign-off configuration.
 
 .. code-block:: text
 
