@@ -198,6 +198,18 @@ Shortening that build means changing the testbench, which is locked in
 this release. The grade's bench reads OPEN on its listed ``watermark`` row
 there, as in the sign-off.
 
+Release 1.1 from its commit
+---------------------------
+
+Run ``rebuild-1.1``: a fresh clone checked out at release 1.1's commit
+5a75893, with an empty build folder, ran ``make eco2``, then ``make route
+eco1``, on 4 threads (about 5 minutes in all). Its base, ``eco1`` and
+``eco2`` layouts are byte for byte those that ``release-1.2-c`` signed off:
+the SHA-256 sums of the final DEF, netlist and GDS of all three levels, and
+of the parasitics of all three, are equal. So release 1.1 still builds
+from its commit, and the three revisions of release 1.2 are the layouts of
+release 1.1. The sign-off itself was not run again on that clone.
+
 Runs before this one
 --------------------
 
