@@ -255,6 +255,55 @@ The worst setup slack after routing does not grow with the changes, because
 the flow's repair stops once no path fails on its estimate. The gain shows in
 the cells: the same slack now needs less than half the SLVT cells.
 
+Watermark case 8 at 1.0 ns
+--------------------------
+
+The bench's ``watermark`` run fails in its case 8 at 1.0 ns on every version
+of the grade, and on the ``eco2`` RTL at 1.0 ns (attempt 0). The case offers
+80 status reads, one for each ``core_clk`` edge from edge 2445, with the
+write-queue level at 60 and the watermark at 50. ``fm_rst_n`` is released at
+edge 2458, and the case expects the level in use to pass 50 again by the
+last read, accepted at edge 2524, which is 66 ``core_clk`` edges (66 ns)
+after the release.
+
+The specification fixes every stage between the release and the level in
+use (section *Clocks, resets and crossings*): the reset synchronizer, the
+tracked level that moves one step per ``fm_clk`` cycle, its Gray register,
+the two-flop synchronizers and the two agreeing samples. The table gives the
+time that each stage takes in the RTL, counted from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stage after the release of ``fm_rst_n``
+     - ``fm_clk`` edges
+     - Time
+   * - Reset synchronizer of the ``fm_clk`` side, input register
+     - 3
+     - 3.35 ns
+   * - Tracked level from 0 to 51, one step a cycle
+     - 51
+     - 63.75 ns
+   * - Gray register
+     - 1
+     - 1.25 ns
+   * - Two-flop synchronizer and two agreeing samples
+     - 4 ``core_clk`` edges
+     - 4 ns at 1.0 ns
+
+The first read that can return 51 is accepted about 72 ns after the
+release. At 1.111 ns that is inside the window: the ``eco2`` bench saw 51
+from the read accepted at edge 2523, two edges before its last read (run
+``release-1.2-c``, ``eco2``). At 1.0 ns the window ends at 66 ns. The steps
+of the tracked level and the Gray register alone take 65 ns, and the
+synchronizer adds at least three more ``core_clk`` edges, so no design that
+keeps the specified crossing can pass this case at 1.0 ns, whatever its
+latency elsewhere. A faster climb would change the level in use cycle by
+cycle against ``eco2``. The case's window is counted in ``core_clk`` edges
+while the climb is paced by ``fm_clk``, and the bench is locked, so the run
+stays a listed miss (``tb/pending``).
+
 Equivalence with eco2
 ---------------------
 
