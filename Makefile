@@ -211,6 +211,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -j1 $(GRADE_SETTINGS) DESIGN_FILES="$(
 build/vsu1g/sources.sha256: $(call hashes,eco/vsu1g.patch build/eco2/sources.sha256)
 	$(call revision_sources,vsu1g,build/eco2/src)
 
+include tests/equiv/writeback.mk
+
 .PHONY: vsu1g vsu1g-synth vsu1g-layout
 vsu1g-synth: build/vsu1g/sources.sha256
 	@$(GRADE_MAKE) synth
@@ -221,8 +223,8 @@ vsu1g: build/vsu1g/sources.sha256
 
 # Sign-off of the grade: its hand-off views read back, its abstract against eco2's, the test grid over it, the
 # sign-off, and the project's checks of its constraints, floorplan, placement, routed design and clock tree, the scan
-# shift through its netlist, the four-state run of its RTL, its netlist's equivalence with its RTL, and its macros and
-# supply shapes against the released base
+# shift through its netlist, the four-state run of its RTL, its netlist's equivalence with its RTL, the equivalence of
+# its changed units with eco2's, and its macros and supply shapes against the released base
 GRADE_FAILED := $(GRADE_FLOW)/logs/signoff_failed.txt
 
 # While the grade has rows in the pending lists it is open. It then runs without the release bars, which allow no open
@@ -249,6 +251,8 @@ signoff-vsu1g: vsu1g route abstract-eco2
 	@$(if $(CHECKS_MK),$(GRADE_MAKE) xprop XPROP_TB=build/vsu1g/src/tests/xprop_tb.sv XPROP_DIR=build/vsu1g/xprop \
 	    || echo xprop >> $(GRADE_FAILED),true)
 	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g || echo equiv >> $(GRADE_FAILED),true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g-pipeline || echo equiv-pipeline >> $(GRADE_FAILED),true)
+	@$(SIGNOFF_MAKE) equiv-vsu1g-writeback || echo equiv-writeback >> $(GRADE_FAILED)
 	@$(SIGNOFF_MAKE) check-vsu1g || echo check-eco >> $(GRADE_FAILED)
 	@if [ -s $(GRADE_FAILED) ]; then echo "signoff: vsu1g failed: $$(sort -u $(GRADE_FAILED) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: every step of vsu1g passed$(if $(GRADE_OPEN),$(comma) with its sign-off open on the rows that the pending lists give)"

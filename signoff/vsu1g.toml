@@ -95,3 +95,17 @@ build = "make -s -f Makefile -f tests/cases/faults/faults.mk plant FAULT=rotate_
 command = "make check-vsu1g"
 says = "FAIL check eco: macros or supply shapes differ from the start"
 needs = ["build/vsu1g/flow/final/vsu.odb", "build/flow/final/vsu.odb"]
+
+# The grade's lookup units equal eco2's
+[[fault]]
+name = "victim_tag_from_s2"
+patch = "tests/cases/faults/vsu1g_victim_tag_stage.patch"
+command = "make equiv-vsu1g-pipeline"
+says = "equivalence: lookup units failed: channel0 channel1"
+
+# The grade's configuration and writeback equal eco2's
+[[fault]]
+name = "drain_reads_stale_queue_entry"
+patch = "tests/cases/faults/vsu1g_stage_bypass.patch"
+command = "make equiv-vsu1g-writeback"
+says = "equiv-wb: pair_free FAIL"
