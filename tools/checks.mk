@@ -15,11 +15,12 @@ PLACED_NETLIST := $(CI_DIR)/netlist/$(DESIGN_NAME)_placed.v
 NETLIST ?= $(PLACED_NETLIST)
 CHAINS_FILE ?= $(FLOW)/scan_chains.tsv
 
-.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 equiv-vsu1g equiv-vsu1g-rtl xprop scan-shift check-tools
+.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 equiv-vsu1g equiv-vsu1g-rtl equiv-vsu1g-pair
+.PHONY: xprop scan-shift check-tools
 
 # Tools that the machine image must provide
 check-tools:
-	@for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator; do \
+	@for tool in gatesyn laypnr poppy eqcheck signoff openroad verilator yosys sby yices-smt2; do \
 	    command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "== tools present"
@@ -43,11 +44,13 @@ ci-config-%:
 
 # The base's function checks and the three patched benches side by side, since bench runs take most of CI's time:
 # four jobs for the base, which also runs coverage and mutants, and three for each of the others, 13 in all. The
-# runs' results do not depend on the job count.
+# runs' results do not depend on the job count. The grade's unit equivalence with eco2 runs beside them, because the
+# bench builds take far longer.
+CI_GRADE_EQUIV := equiv-vsu1g-pipeline equiv-vsu1g-writeback
 .PHONY: ci-benches
 ci-benches: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
-	@$(CI_MAKE) -k -j $(words ci-function $(CI_REVISION_CONFIGS)) --output-sync=target CI_REVISION_THREADS=3 \
-	    ci-function $(addprefix ci-config-,$(CI_REVISION_CONFIGS))
+	@$(CI_MAKE) -k -j $(words ci-function $(CI_REVISION_CONFIGS) $(CI_GRADE_EQUIV)) --output-sync=target \
+	    CI_REVISION_THREADS=3 ci-function $(addprefix ci-config-,$(CI_REVISION_CONFIGS)) $(CI_GRADE_EQUIV)
 
 # The grade's flow through placement and its constraints checked there, since they are its own
 ci-grade: build/vsu1g/sources.sha256
@@ -110,6 +113,74 @@ equiv-vsu1g: build/vsu1g/flow/final/$(DESIGN_NAME).v build/vsu1g/sources.sha256
 # hints, since the grade's changes for speed leave registers that do not pair one to one with eco2's.
 equiv-vsu1g-rtl: build/vsu1g/flow/synth/$(DESIGN_NAME).v build/eco2/sources.sha256
 	$(call layout_equiv,build/vsu1g/flow/synth/$(DESIGN_NAME).v,,$(call revision_files,eco2),build/vsu1g/equiv_rtl)
+
+# Equivalence of the grade's lookup units with eco2's: each pipeline with its selector, wired as in the top, for each
+# CHANNEL. The grade's unit is synthesized alone and compared with eco2's RTL, registers free, from a reset of two
+# ticks, which the reset synchronizer gives at power-up. Both units give alloc_line masked by alloc_valid, because a
+# lookup without a victim gets tag 0 in the grade and way 0's tag in eco2. Without the reset, and with two unseen
+# ticks in its place, the checker found no relation for CHANNEL 1 (INCONCLUSIVE).
+PIPELINE_EQUIV_DIR := build/equiv_pipeline
+PIPELINE_FAILED := $(PIPELINE_EQUIV_DIR)/failed.txt
+PIPELINE_CHANNELS := equiv-vsu1g-pipeline0 equiv-vsu1g-pipeline1
+pipeline_unit = $(1)/vsu_selector.sv $(1)/vsu_pipeline.sv tests/equiv/pipeline_$(2).sv
+
+.PHONY: equiv-vsu1g-pipeline $(PIPELINE_CHANNELS)
+equiv-vsu1g-pipeline: build/eco2/sources.sha256 build/vsu1g/sources.sha256
+	@rm -rf $(PIPELINE_EQUIV_DIR) && mkdir -p $(PIPELINE_EQUIV_DIR)
+	@echo "== wiring of the lookup units in build/vsu1g/src/rtl/vsu.sv against eco2's"
+	@python3 tests/equiv/pipeline_wiring.py build/eco2/src/rtl/vsu.sv build/vsu1g/src/rtl/vsu.sv \
+	    || echo wiring >> $(PIPELINE_FAILED)
+	@$(CI_MAKE) equiv-vsu1g-pipeline0 || echo channel0 >> $(PIPELINE_FAILED)
+	@$(CI_MAKE) equiv-vsu1g-pipeline1 || echo channel1 >> $(PIPELINE_FAILED)
+	@if [ -s $(PIPELINE_FAILED) ]; then echo "equivalence: lookup units failed: $$(tr '\n' ' ' < $(PIPELINE_FAILED))"; exit 1; fi
+	@echo "equivalence: both lookup units of the grade equal eco2's"
+
+$(PIPELINE_CHANNELS): equiv-vsu1g-pipeline%: build/eco2/sources.sha256 build/vsu1g/sources.sha256
+	@echo "== equivalence of lookup unit $* with eco2's"
+	@rm -rf $(PIPELINE_EQUIV_DIR)/channel$* && mkdir -p $(PIPELINE_EQUIV_DIR)/channel$*/in
+	@$(SYNTHESIS) ref --threads $(THREADS) --top vsu_lookup_unit -G CHANNEL=$* $(addprefix --lib ,$(SLOW_LIBS)) \
+	    -o $(PIPELINE_EQUIV_DIR)/channel$*/in/ref.v --findings $(PIPELINE_EQUIV_DIR)/channel$*/in/findings.txt \
+	    $(call pipeline_unit,build/eco2/src/rtl,eco2) > $(PIPELINE_EQUIV_DIR)/channel$*/ref.log 2>&1 \
+	    || { tail -20 $(PIPELINE_EQUIV_DIR)/channel$*/ref.log; exit 1; }
+	@$(SYNTHESIS) --threads $(THREADS) --top vsu_lookup_unit -G CHANNEL=$* $(addprefix --lib ,$(SLOW_LIBS)) \
+	    --same-polarity --registers keep --reset rst_n -o $(PIPELINE_EQUIV_DIR)/channel$*/in/net.v \
+	    $(call pipeline_unit,build/vsu1g/src/rtl,vsu1g) > $(PIPELINE_EQUIV_DIR)/channel$*/synth.log 2>&1 \
+	    || { tail -20 $(PIPELINE_EQUIV_DIR)/channel$*/synth.log; exit 1; }
+	@sed -e "s|@THREADS@|$(THREADS)|" -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" \
+	    tools/equiv_pipeline.yaml > $(PIPELINE_EQUIV_DIR)/channel$*/job.yaml
+	@cd $$(realpath $(PIPELINE_EQUIV_DIR)/channel$*) && timeout $(CI_STEP_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep "Verdict\|Found difference" run.log || tail -20 run.log; \
+	    echo "equivalence of lookup unit $* exit $$status"; exit $$status
+
+# Unit-level equivalence of the grade's configuration and writeback with eco2's: the pair of tests/equiv/pair_*.sv,
+# eco2's as the reference from gatesyn ref, the grade's synthesized alone at 1,000 ps, compared after a reset of 3
+# cycles with the registers free. It ended INCONCLUSIVE (exit 2) after about 870 s with unset_registers fixed, coupled
+# and chosen_after_reset alike, so the proof of record is tests/equiv/writeback.mk (equiv-vsu1g-writeback).
+PAIR_EQUIV_DIR := build/equiv_pair_eqcheck
+PAIR_EQUIV_UNSET ?= coupled
+PAIR_EQUIV_BUDGET ?= 900
+pair_units = $(filter %/vsu_clock_gate.sv %/vsu_descriptor_bank.sv %/vsu_config.sv %/vsu_writeback.sv,$(call revision_files,$(1)))
+
+$(PAIR_EQUIV_DIR)/synth/vsu_wb_pair.v: build/vsu1g/sources.sha256 tools/synth.tcl tests/equiv/pair_vsu1g.sv tests/equiv/pair.sdc
+	@echo "== synthesis of the grade's configuration and writeback"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$@,$(call pair_units,vsu1g) tests/equiv/pair_vsu1g.sv,$(@D)/synth.log)
+$(PAIR_EQUIV_DIR)/synth/vsu_wb_pair.v: DESIGN_NAME := vsu_wb_pair
+$(PAIR_EQUIV_DIR)/synth/vsu_wb_pair.v: SDC_FILE := tests/equiv/pair.sdc
+
+.PHONY: equiv-vsu1g-pair
+equiv-vsu1g-pair: $(PAIR_EQUIV_DIR)/synth/vsu_wb_pair.v build/eco2/sources.sha256
+	@echo "== eqcheck of the grade's configuration and writeback with eco2's, unset registers $(PAIR_EQUIV_UNSET)"
+	@rm -rf $(PAIR_EQUIV_DIR)/run && mkdir -p $(PAIR_EQUIV_DIR)/run/in
+	@$(SYNTHESIS) ref --threads $(THREADS) --top vsu_wb_pair $(addprefix --lib ,$(SLOW_LIBS)) -o $(PAIR_EQUIV_DIR)/run/in/ref.v \
+	    --findings $(PAIR_EQUIV_DIR)/run/in/findings.txt $(call pair_units,eco2) tests/equiv/pair_eco2.sv \
+	    > $(PAIR_EQUIV_DIR)/run/ref.log 2>&1 || { tail -20 $(PAIR_EQUIV_DIR)/run/ref.log; exit 1; }
+	@cp $< $(PAIR_EQUIV_DIR)/run/in/net.v
+	@sed -e "s|@THREADS@|$(THREADS)|" -e "s|@UNSET@|$(PAIR_EQUIV_UNSET)|" -e "s|@BUDGET@|$(PAIR_EQUIV_BUDGET)|" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/equiv_pair.yaml \
+	    > $(PAIR_EQUIV_DIR)/run/job.yaml
+	@cd $$(realpath $(PAIR_EQUIV_DIR)/run) && timeout $(CI_STEP_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep "Verdict" run.log || tail -20 run.log; echo "equivalence exit $$status"; exit $$status
 
 # Four-state reset check of the RTL, of the base or of a revision's copy
 XPROP_DIR := $(CI_DIR)/xprop
