@@ -200,6 +200,16 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,262, 7,340
      - 50,334, 50,486, 50,773, 52,740 placed
+   * - signoff-vsu1g-units
+     - ee4e104
+     - sign-off of ``vsu1g`` from a clean clone, with its unit equivalence checks against ``eco2`` and their two faults (open on its listed rows)
+     - +28 (1.0 ns)
+     - 0
+     - +11 (FF)
+     - 0
+     - 0
+     - 7,340
+     - 52,740 placed
 
 Records
 -------

@@ -318,9 +318,121 @@ Equivalence with eco2
   runs: in mode replace it found no relation between the registers; in mode
   reset, with both resets held for 4 cycles, its search used up its 900 s
   share; with registers that no reset sets chosen after the reset as well,
-  the same, with 3,726 registers of the golden left unknown. So the grade's
-  RTL is held to ``eco2``'s by the locked bench for these changes, not by a
-  proof, and this stays open.
+  the same, with 3,726 registers of the golden left unknown.
+
+The changed units are therefore proved one at a time, each against
+``eco2``'s at its own ports with every input free. The sampler is covered
+by the whole-block run above. The figures below are from the run
+``signoff-vsu1g-units`` (commit ee4e104, see *Record*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 36 16
+
+   * - Unit
+     - Target
+     - Method and claim
+     - Result
+   * - Each pipeline with its selector, ``CHANNEL`` 0 and 1
+     - ``equiv-vsu1g-pipeline``
+     - The equivalence checker, registers free, mode replace from a reset
+       of two ticks, which the reset synchronizer gives. ``alloc_line`` is
+       compared while ``alloc_valid`` is high.
+     - EQUIVALENT, 28 s for each channel
+   * - Configuration and writeback, with the four descriptor banks
+     - ``equiv-vsu1g-writeback``
+     - Yosys and sby (``tests/equiv``), k-induction of depth 1 with yices,
+       every cycle after a reset (below)
+     - PASS, three proofs
+   * - Wiring of ``vsu.sv``
+     - ``equiv-vsu1g-pipeline``
+     - Every connection of the four lookup instances as in ``eco2``, each
+       selector's ``s3_victim`` to its own pipeline, and no other change
+       than that net and the renamed age limit
+     - PASS
+
+In the lookup unit a lookup without a victim gets tag 0 in ``alloc_line``
+where ``eco2`` gives way 0's tag, while ``alloc_valid`` is low. The
+writeback's ``lines`` proof shows that it ignores ``alloc_line`` then, so
+the difference reaches no port.
+
+The equivalence checker gave no answer on the configuration and writeback
+pair: INCONCLUSIVE after about 870 s in mode reset, with unset registers
+fixed, coupled and chosen after the reset alike (``make
+equiv-vsu1g-pair``). It found 440 registers without a partner and
+no trace in which the pairs part. The open tools stand in for that step.
+The proof drives both pairs with the same inputs and feeds the grade's new
+registers from ``eco2``'s by a map, whose next value it checks at every
+edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Grade's register
+     - Taken from ``eco2``'s state
+   * - Registers of the same name
+     - The same register
+   * - ``next_age_q[s]``
+     - ``age_q[s] + 1``
+   * - ``expired_q[s]``, for a slot open at the next edge
+     - ``age_q[s] >= age_limit_q``
+   * - ``closed_total_q``
+     - ``closed_count_q + last_taken_q``
+
+The stage registers and both sides' 32 queue entries are related by
+invariants, which are proved as assertions: a live queue entry of the grade,
+or the stage while it holds that entry, equals ``eco2``'s entry; a stage
+that is not empty ends at the write pointer; an open slot whose age
+saturated is at 65,535; the age limit is at least 16. Two more proofs cover
+what the map fixes: ``ages`` shows that the grade ignores the age registers
+of a slot that is not open, and ``lines`` that its writeback ignores
+``alloc_line`` while ``alloc_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Proof
+     - Claim
+     - Time
+   * - ``pair_free``
+     - The grade's pair gives ``eco2``'s outputs and SRAM inputs in every
+       cycle after a reset, with its own ``alloc_line`` while
+       ``alloc_valid`` is low
+     - 95 s
+   * - ``ages``
+     - The grade ignores the age registers of a slot that is not open
+     - 23 s
+   * - ``lines``
+     - The grade's writeback ignores ``alloc_line`` while ``alloc_valid``
+       is low
+     - 23 s
+
+The proof holds with ``scan_en`` at 0 and a reset in the first cycle;
+later resets are free. Registers that both revisions have under one name
+and that no reset sets (the table's keys, masks, counts and heads, the
+drain's FIFO and output registers), and the descriptor banks, are taken
+equal after that first reset edge. Nothing defines them there in either
+revision, and ``table_key`` and ``wb_data`` show some of them. Both sides
+get the same read data of each bank in every cycle, and the proof asserts
+that both give each bank the same inputs (``ce``; ``we`` and ``addr``
+while enabled; ``wd`` while writing), which makes the shared read data
+sound. Each clock gate is replaced by the enable ``ENA | SE`` of the
+registers behind it. The result rests on Yosys's reading and optimization
+of the RTL and on the solver.
+
+Each check was seen to fail on a planted fault of the grade's patch. With
+the tag taken from S2's tags instead of S3's
+(``tests/cases/faults/vsu1g_victim_tag_stage.patch``), both lookup units
+end NOT-EQUIVALENT ("Found difference for PO: alloc_line_masked[29]").
+With the drain reading the queue entry while the head waits in the stage
+(``tests/cases/faults/vsu1g_stage_bypass.patch``), ``pair_free`` fails,
+and a search from the reset finds a trace of four cycles in which the two
+pairs part. Both stand as faults of the grade's sign-off
+configuration, and the sign-off's ``faults`` check saw each fail in
+``signoff-vsu1g-units``, with the lines "equivalence: lookup units failed:
+channel0 channel1" and "equiv-wb: pair_free FAIL".
 
 The registers of the grade that have no counterpart in ``eco2``, and the
 runs of the bench that exercise them (from a reading of the bench):
@@ -404,3 +516,12 @@ OPEN with 27 checks passed, ``goals`` among them, and four open on the five
 listed rows (``bench``, ``gatesim``, ``coverage``, ``mutants``). Its
 figures equal those above, and each of the grade's own checks passed again
 (``runs/release-1.2.rst``).
+
+Run ``signoff-vsu1g-units`` (commit ee4e104) ran ``make signoff-vsu1g`` on
+a fresh clone with an empty build folder, 102 minutes in all, after the
+grade's two unit equivalence checks and their faults joined its sign-off.
+The verdict is the same: SIGNOFF OPEN with 27 checks passed and only the
+listed rows open, ``faults`` 6 of 6 (the four earlier faults and the two
+new ones) and ``record`` 19 of 19, with setup +27.7 ps at SS, hold +10.7 ps
+at FF, 52,740 cells, 87.1 mW and 0.79% of drop, as in release 1.2. Every
+own check passed, the two unit equivalence checks among them.
