@@ -198,6 +198,13 @@ Shortening that build means changing the testbench, which is locked in
 this release. The grade's bench reads OPEN on its listed ``watermark`` row
 there, as in the sign-off.
 
+Run ``ci-idle-3`` on commit ee4e104, which adds the grade's unit
+equivalence checks against ``eco2`` beside the benches, took 1,561 s (26
+minutes) on the same idle machine from a fresh clone and an empty HOME, and
+passed every step. The first step took 1,317 s, the layout 61 s, the early
+sign-off 104 s and the grade's layout 58 s. Both unit checks passed inside
+the first step, which still waits on the bench builds.
+
 Release 1.1 from its commit
 ---------------------------
 
