@@ -253,6 +253,9 @@ above were not repeated there.
 
 The routing layers check reads the flow's settings, not the routed wires,
 so it catches a wrong setting but not a wire that a script draws above M7.
+The routed wires are judged by the sign-off's routing check against the
+specification's top layer, M7 (``top_layer``: 0 nets above M7 in each
+level of run ``release-1.2-c``).
 The grid item prints only the code of the grid check's error. The entries
 list no ``needs``. The build held 8.2 GB, and each copy 2.6 GB, with
 ``build/flow``, ``build/eco1`` and ``build/eco2`` whole and little of
