@@ -12,10 +12,13 @@ levels, three side by side, each with its hand-off views built and read
 back and the project's own checks of the level. The revisions ran with the
 release bars. The grade has listed rows in ``tb/pending``, so it ran
 without them, as the Makefile does for it while rows stand. Commits after
-34ec44b change documents and run records, and in ``tools/checks.mk`` CI's
-order of steps and the time limit of a step (30 to 45 minutes, which the
-own checks of ``make signoff`` share); none of them changes a source,
-constraint, flow setting or sign-off configuration.
+34ec44b change documents and run records, CI's order of steps and the time
+limit of a step in ``tools/checks.mk`` (30 to 45 minutes, which the own
+checks of ``make signoff`` share), and add the grade's unit equivalence
+checks against ``eco2``, with two planted faults of them in its sign-off
+configuration. None of them changes a source, constraint or flow setting.
+Run ``release-1.2-d`` repeated this release on commit 43499fe with the same
+verdicts, figures and layouts (*Rerun on commit 43499fe*).
 
 .. code-block:: text
 
@@ -204,6 +207,34 @@ minutes) on the same idle machine from a fresh clone and an empty HOME, and
 passed every step. The first step took 1,317 s, the layout 61 s, the early
 sign-off 104 s and the grade's layout 58 s. Both unit checks passed inside
 the first step, which still waits on the bench builds.
+
+Rerun on commit 43499fe
+-----------------------
+
+Run ``release-1.2-d`` repeated the release command, ``make signoff
+SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release``, on a fresh
+clone of commit 43499fe with an empty build folder (03:22 to 06:11 UTC on
+2026-12-23, 169 minutes). That commit adds the grade's unit equivalence
+checks against ``eco2`` to ``make signoff`` and two planted faults of them
+to the grade's sign-off configuration. The verdicts were those of
+``release-1.2-c``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vsu-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS vsu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN vsu1g (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+   equivalence: both lookup units of the grade equal eco2's
+   equiv-wb: PASS: the grade's configuration and writeback equal eco2's
+   signoff: every step of base, eco1, eco2 and vsu1g passed, vsu1g open on its listed rows
+
+Every figure of every level's report equals that of ``release-1.2-c``, and
+the record check held 19, 20, 20 and 19 items. The grade's faults caught 6
+of 6, the base's 29 of 29 and ``eco1``'s 1 of 1. The SHA-256 sums of the
+final DEF, netlist, parasitics and GDS of all four levels equal those of
+``release-1.2-c``, so the two runs signed off the same layouts. The
+writeback proofs took 114, 24 and 28 s.
 
 Release 1.1 from its commit
 ---------------------------
