@@ -6,8 +6,12 @@ CHECKS_MK := tools/checks.mk
 CI_DIR := build/ci
 CI_STEP_TIMEOUT := 2700
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-benches layout check-flow equiv-layout ci-early check-placed xprop scan-shift ci-grade
-CI_LAYOUT_STEPS := check-flow equiv-layout ci-early check-placed scan-shift
+# Two lanes side by side: the benches, whose builds wait on one large C++ file each and leave most cores idle, and the
+# layouts of the base and the grade with their checks
+CI_LANES := ci-benches layout,check-flow,equiv-layout,ci-early,check-placed,xprop,scan-shift,ci-grade,ci-grade-early
+CI_NEEDS := check-flow:layout equiv-layout:layout ci-early:layout check-placed:layout scan-shift:layout \
+    ci-grade-early:ci-grade
+CI_SOURCES := build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f $(CHECKS_MK)
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIM_OPTIONS := --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps --seed 1
@@ -15,7 +19,7 @@ PLACED_NETLIST := $(CI_DIR)/netlist/$(DESIGN_NAME)_placed.v
 NETLIST ?= $(PLACED_NETLIST)
 CHAINS_FILE ?= $(FLOW)/scan_chains.tsv
 
-.PHONY: ci ci-function ci-early equiv-layout equiv-eco1 equiv-eco2 equiv-vsu1g equiv-vsu1g-rtl equiv-vsu1g-pair
+.PHONY: ci ci-function ci-early ci-grade-early equiv-layout equiv-eco1 equiv-eco2 equiv-vsu1g equiv-vsu1g-rtl equiv-vsu1g-pair
 .PHONY: xprop scan-shift check-tools
 
 # Tools that the machine image must provide
@@ -27,7 +31,8 @@ check-tools:
 
 # Run every step, so that one failure does not hide the others
 ci:
-	@env CI_MAKE="$(CI_MAKE)" CI_LAYOUT_STEPS="$(CI_LAYOUT_STEPS)" bash scripts/ci_steps.sh $(CI_STEPS)
+	@$(CI_MAKE) $(CI_SOURCES)
+	@env CI_MAKE="$(CI_MAKE)" CI_NEEDS="$(CI_NEEDS)" bash scripts/ci_steps.sh $(CI_LANES)
 
 # Design and bench checks of each revision and of the grade, on its patched copy of the sources
 CI_REVISION_CHECKS := design,bench
@@ -55,6 +60,11 @@ ci-benches: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sour
 # The grade's flow through placement and its constraints checked there, since they are its own
 ci-grade: build/vsu1g/sources.sha256
 	@$(GRADE_MAKE) layout check-flow
+
+# The grade's own constraints held to its limits on its placed layout
+ci-grade-early: build/vsu1g/flow/detail_place.def
+	@echo "== early sign-off of the grade on $<"
+	@timeout $(CI_STEP_TIMEOUT) signoff run signoff/vsu1g.toml -j $(THREADS) --early $<
 
 # Function checks of the sign-off command
 ci-function:
