@@ -208,6 +208,41 @@ passed every step. The first step took 1,317 s, the layout 61 s, the early
 sign-off 104 s and the grade's layout 58 s. Both unit checks passed inside
 the first step, which still waits on the bench builds.
 
+Commit c5bfbaf runs CI in two lanes side by side, the benches in one and
+the layouts with their checks in the other, and adds the early sign-off of
+the grade on its placed layout (``signoff/vsu1g.toml`` with ``--early``),
+which holds the grade's own constraints to its limits at every landing.
+Run ``ci-idle-4`` on that commit took 1,533 s on the same idle machine from
+a fresh clone and an empty HOME, and passed every step. The grade's early
+sign-off read SIGNOFF PARTIAL with lock, placement (taps), constrained,
+exceptions and sdc passed. Memory in use peaked at 10.3 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane and step
+     - ``ci-idle-4`` (c5bfbaf)
+   * - Benches of the four levels and the grade's unit equivalence checks
+     - 1,532 s
+   * - Layout through detailed placement
+     - 89 s
+   * - Flow check, equivalence, early sign-off, placement, four-state,
+       scan shift
+     - 133 s
+   * - Grade's layout through placement and its constraints
+     - 63 s
+   * - Grade's early sign-off
+     - 122 s
+   * - Total
+     - 1,533 s (26 minutes)
+
+The layout lane ended after 407 s. In the bench lane, the base's bench and
+coverage ended after 724 s and its mutants after 1,172 s, ``eco1``'s bench
+after 838 s, and those of ``eco2`` and ``vsu1g`` after 1,496 s and 1,530 s.
+The build of the grade's bench took 1,475 s of that, against about 24
+minutes in ``ci-idle-2``, so the lanes save only the layout lane's time,
+and the bench builds still set CI's time.
+
 Rerun on commit 43499fe
 -----------------------
 
