@@ -51,15 +51,15 @@ ci-config-%:
 # four jobs for the base, which also runs coverage and mutants, and three for each of the others, 13 in all. The
 # runs' results do not depend on the job count. The grade's unit equivalence with eco2 runs beside them, because the
 # bench builds take far longer.
-CI_GRADE_EQUIV := equiv-vsu1g-pipeline equiv-vsu1g-writeback
+CI_GRADE_EQUIV := equiv-vsu1g-pipeline equiv-vsu1g-sampler equiv-vsu1g-writeback
 .PHONY: ci-benches
 ci-benches: build/eco1/sources.sha256 build/eco2/sources.sha256 build/vsu1g/sources.sha256
 	@$(CI_MAKE) -k -j $(words ci-function $(CI_REVISION_CONFIGS) $(CI_GRADE_EQUIV)) --output-sync=target \
 	    CI_REVISION_THREADS=3 ci-function $(addprefix ci-config-,$(CI_REVISION_CONFIGS)) $(CI_GRADE_EQUIV)
 
-# The grade's flow through placement and its constraints checked there, since they are its own
+# The grade's flow through placement, with its constraints and its placement checked there
 ci-grade: build/vsu1g/sources.sha256
-	@$(GRADE_MAKE) layout check-flow
+	@$(GRADE_MAKE) layout check-flow check-placed
 
 # The grade's own constraints held to its limits on its placed layout
 ci-grade-early: build/vsu1g/flow/detail_place.def
@@ -161,6 +161,23 @@ $(PIPELINE_CHANNELS): equiv-vsu1g-pipeline%: build/eco2/sources.sha256 build/vsu
 	@cd $$(realpath $(PIPELINE_EQUIV_DIR)/channel$*) && timeout $(CI_STEP_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep "Verdict\|Found difference" run.log || tail -20 run.log; \
 	    echo "equivalence of lookup unit $* exit $$status"; exit $$status
+
+# Equivalence of the grade's sampler with eco2's, through eco2's RTL with the grade's sampler in place of its own,
+# synthesized as the grade is and compared with eco2's RTL. The sampler keeps eco2's registers and changes only the
+# logic between them, and the rest of the block is eco2's.
+SAMPLER_EQUIV_DIR := build/equiv_sampler
+sampler_files = $(patsubst build/eco2/src/rtl/vsu_sampler.sv,build/vsu1g/src/rtl/vsu_sampler.sv,$(call revision_files,eco2))
+
+$(SAMPLER_EQUIV_DIR)/synth/$(DESIGN_NAME).v: build/eco2/sources.sha256 build/vsu1g/sources.sha256 tools/synth.tcl \
+    constraints/vsu1g/func.sdc
+	@echo "== synthesis of eco2's RTL with the grade's sampler"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$@,$(sampler_files),$(@D)/synth.log)
+$(SAMPLER_EQUIV_DIR)/synth/$(DESIGN_NAME).v: SDC_FILE := constraints/vsu1g/func.sdc
+
+.PHONY: equiv-vsu1g-sampler
+equiv-vsu1g-sampler: $(SAMPLER_EQUIV_DIR)/synth/$(DESIGN_NAME).v build/eco2/sources.sha256
+	$(call layout_equiv,$<,,$(call revision_files,eco2),$(SAMPLER_EQUIV_DIR)/run)
 
 # Unit-level equivalence of the grade's configuration and writeback with eco2's: the pair of tests/equiv/pair_*.sv,
 # eco2's as the reference from gatesyn ref, the grade's synthesized alone at 1,000 ps, compared after a reset of 3
