@@ -252,6 +252,7 @@ signoff-vsu1g: vsu1g route abstract-eco2
 	    || echo xprop >> $(GRADE_FAILED),true)
 	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g || echo equiv >> $(GRADE_FAILED),true)
 	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g-pipeline || echo equiv-pipeline >> $(GRADE_FAILED),true)
+	@$(if $(CHECKS_MK),$(SIGNOFF_MAKE) equiv-vsu1g-sampler || echo equiv-sampler >> $(GRADE_FAILED),true)
 	@$(SIGNOFF_MAKE) equiv-vsu1g-writeback || echo equiv-writeback >> $(GRADE_FAILED)
 	@$(SIGNOFF_MAKE) check-vsu1g || echo check-eco >> $(GRADE_FAILED)
 	@if [ -s $(GRADE_FAILED) ]; then echo "signoff: vsu1g failed: $$(sort -u $(GRADE_FAILED) | tr '\n' ' ')"; exit 1; fi

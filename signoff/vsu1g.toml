@@ -103,6 +103,13 @@ patch = "tests/cases/faults/vsu1g_victim_tag_stage.patch"
 command = "make equiv-vsu1g-pipeline"
 says = "equivalence: lookup units failed: channel0 channel1"
 
+# The grade's sampler equals eco2's
+[[fault]]
+name = "sampler_products_swapped"
+patch = "tests/cases/faults/vsu1g_sampler_products_swapped.patch"
+command = "make equiv-vsu1g-sampler"
+says = "Verdict: NOT-EQUIVALENT"
+
 # The grade's configuration and writeback equal eco2's
 [[fault]]
 name = "drain_reads_stale_queue_entry"
