@@ -72,5 +72,5 @@ set routing_adjustment 0.15
 set fill_cells {}
 foreach flavor {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }
 
-# Placed cells that the plan sizes the block for; a figure to report, not a limit
+# Placed cells that the block is sized for, a figure to report and not a limit
 set planned_cells 50000

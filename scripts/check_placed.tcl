@@ -73,7 +73,7 @@ if {$::env(CHECK_STAGE) ne "placed"} { error "check placed: CHECK_STAGE is $::en
 set utilization [expr {[cell_area $block] / ([microns [$core dx]] * [microns [$core dy]] - [macro_area $block])}]
 puts [format "INFO placed utilization %.1f%%" [expr {100 * $utilization}]]
 
-# Count placed cells, without macros, taps and fill, against the plan's size
+# Count placed cells, without macros, taps and fill, against the planned count
 set placed_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Abstract of a level against the abstract that it replaces
-#
-# A level that drops in where another stands must offer the top level the same outline, the same signal pins in the
-# same shapes, the same supply pins and the same obstructions, so that a top built for the one lands its wires and
-# vias on the other. Reads two LEF files and compares the named macro's size, its pins (direction, use and shapes on
-# each layer) and its obstructions (shapes on each layer). Prints one PASS or FAIL line for each and exits 1 on any
-# difference, or on a file that is missing or can't be read.
 
 import argparse
 import re
@@ -81,6 +75,9 @@ def read_macro(path, name):
     return macro
 
 
+# A level that drops in where another stands must offer the top level the same outline, signal pins, supply pins and
+# obstructions, so that a top built for the one lands its wires and vias on the other. Exit 1 on any difference, or on
+# a file that is missing or can't be read.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="the abstract that the level replaces")

@@ -1,8 +1,4 @@
-# The worst setup endpoints of core_clk at the slow corner, grouped by the units that start and end them
-#
-# Reads DB_FILE with SDC_FILE, and SPEF_FILE where given (else the placement estimate, with ideal clocks before the
-# tree). Writes OUTPUT_FILE: one line per endpoint (slack in ps, start unit, end unit, start pin, end pin), then one line
-# per pair of units with the count and the worst slack. COUNT endpoints, 100 by default.
+# Worst setup endpoints by unit
 
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -16,6 +12,7 @@ set routed [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
 if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+# Time on SPEF_FILE where given, else on the placement estimate with ideal clocks
 if {$routed} {
     read_spef $::env(SPEF_FILE)
 } else {

@@ -1,7 +1,4 @@
 # Huntite-VSU sign-off configuration, 1.0 GHz grade vsu1g
-#
-# The grade has eco2's function at every port and its own constraints at 1.0 ns, so it takes its modes from its own
-# constraints and repeats the revisions' settings of macros, inserted scan ports, crossings and constant outputs.
 
 include = ["signoff/vsu1g.limits.toml"]
 name = "vsu1g"
@@ -20,6 +17,8 @@ start = "build/flow/final/vsu.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade drops in where eco2 stands, on the released floorplan with its pins in their places and order"
 
+# Modes from the grade's own constraints. The macros, inserted scan ports, crossings and constant outputs below are
+# the revisions', since the grade has eco2's function at every port.
 [[mode]]
 name = "func"
 sdc = ["constraints/vsu1g/func.sdc"]

@@ -1,11 +1,9 @@
 # Functional mode constraints of the 1.0 GHz grade vsu1g
-#
-# The revisions' functional constraints with core_clk at 1,000 ps. Every other figure, the port budgets in
-# picoseconds among them, is the revisions'. The revisions keep their own file, which is an input of their layouts.
 
 set_cmd_units -time ps -capacitance fF
 
-# Clocks
+# Clocks. Only core_clk differs from the revisions' file, and every other figure, the port budgets in ps among them,
+# is theirs.
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name fm_clk -period 1250 [get_ports fm_clk]
 set_clock_uncertainty -setup 33 [all_clocks]

@@ -1,11 +1,8 @@
 # Scan shift mode constraints of the 1.0 GHz grade vsu1g
-#
-# The revisions' shift constraints, which the grade's faster core_clk does not change. The grade keeps its own copy,
-# since the revisions' file is an input of their layouts.
 
 set_cmd_units -time ps -capacitance fF
 
-# Clocks
+# Clocks. The revisions' shift constraints, kept here as a copy, since their file is an input of their layouts.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fm_clk -period 10000 [get_ports fm_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
