@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before design work, reviewers who had no part in the plan, given only the
-requirements and the plan, worked concrete cases through it and reported the
-faults that they could show (R1 to R11). A second reading of the plan in the
-same way found four more cases (S1 to S4). Every finding below changed the
+Before design work, concrete cases were worked through the plan from the
+requirements and the plan alone, and the faults that they showed are listed
+as R1 to R11. A second reading of the plan in the same way found four more
+cases (S1 to S4). Every finding below changed the
 plan or this specification, and each names the test run or flow run that
 covers it. Test runs are the ``+test=`` runs of the top-level testbench.
 
@@ -123,8 +123,8 @@ Late changes
 
 The rules of the two late changes (the revision sections of the
 specification and the interface guide) were read in the same way before
-their patches were written, by a reviewer with no part in them, given the
-requirements, the specification and the revision sections. Runs named here
+their patches were written, from the requirements, the specification and
+the revision sections alone. Runs named here
 belong to the bench of the revision that the change enters.
 
 .. list-table::
@@ -159,7 +159,8 @@ belong to the bench of the revision that the change enters.
      - Medium
      - Free sites beside the slots' comparison logic measured (ten times the
        need), and the change placed and counted on the routed base.
-     - ``runs/eco-room.rst``, ``runs/eco2.rst``
+     - Run records *Room for the late changes* and *ECO 2: per-class drain
+       thresholds*
    * - E4
      - The guide gave no bound on how far the level in use trails
        ``wq_level``, so a model driven from ``wq_level`` can disagree on the
@@ -215,8 +216,9 @@ test that answers it.
      - The grade has its own constraints at 1,000 ps, its own mode settings,
        its own flow settings folder and a design file with ``core_clk`` at
        1.0 ns.
-     - The grade's constraint check at 1.0 ns (``make check-flow-vsu1g``, in
-       ``make signoff`` and CI, fault ``unconstrained_outputs_in_grade``),
+     - The grade's constraint check at 1.0 ns (the flow check of the grade,
+       run in ``make signoff`` and CI, and alone by ``make
+       check-flow-vsu1g``, fault ``unconstrained_outputs_in_grade``),
        the sign-off's timing of ``vsu1g`` at 1.0 ns, and the record check
        of ``base``, ``eco1`` and ``eco2`` unchanged in the release 1.2 run
    * - V2
@@ -240,8 +242,8 @@ test that answers it.
        slack. While the grade has listed misses, it runs without the
        release bars and reads SIGNOFF OPEN, and the README says that it is
        not signed off.
-     - The release 1.2 record (``runs/release-1.2.rst``), with the grade's
-       verdict and rows as they came
+     - The run record *Release 1.2*, with the grade's verdict and rows as
+       they came
    * - V4
      - The timing guidance aimed at the wrong paths. It named the
        single-cycle loops and every path within 110 ps of the worst. Every
@@ -256,7 +258,7 @@ test that answers it.
        cut.
      - The first placement at 1.0 ns of the ``eco2`` RTL, before any RTL
        change, with its 100 worst endpoints by start and end unit
-       (``runs/vsu1g.rst``, section First placement)
+       (run record *Speed grade vsu1g*, section *First placement*)
    * - V5
      - The plan gave the die as the core.
      - Minor

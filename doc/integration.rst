@@ -122,7 +122,7 @@ Clocks and resets
 
 ``core_clk`` runs at 900 MHz (1.0 GHz in ``vsu1g``) and ``fm_clk`` at 800 MHz,
 asynchronous to each other. The block's insertion delay on ``core_clk`` is
-about 200 ps at SS in the revisions, and its port budgets count from the mean
+about 223 ps at SS in the revisions and the grade, and its port budgets count from the mean
 clock arrival at the registers, so the top should balance its own sinks to that
 arrival. Drive each reset asynchronously low. Each is released inside the block
 through its own synchronizer, and either can be asserted alone.
@@ -184,9 +184,10 @@ Power
 VDD and VSS reach the block as its M7 straps, a VDD and a VSS strap every
 10.8 um across the width and every 5.4 um over the descriptor banks, which
 are also its supply pins. Connect your grid to them from M8. On the workload
-the block draws about 82 mW at TT, 67 mW of it in the twelve SRAMs at 3 mW
-each, and its own static drop is about 0.75% of the supply, worst at state
-bank 0. The limit of 2% covers the block and the top together, so your grid
+the block draws about 82 mW at TT, 67 mW of it in the twelve SRAMs by their
+Liberty views. The static drop analysis counts each SRAM at 3 mW, as the
+specification states, and the block's own drop is then about 0.75% of the
+supply, worst at state bank 0. The limit of 2% covers the block and the top together, so your grid
 must keep its drop to the block's pins within the remaining 1.25%.
 
 The abstract blocks M7 over the whole die except for an opening 80 nm wide
@@ -194,12 +195,11 @@ around each supply strap, so that your V7 vias can land on the straps. The
 opening is too narrow for any wire of yours, so nothing else can be routed
 into it. ``make check-top-vias`` places the block in a test top, builds a VDD
 and VSS grid on M8 and M9 over it and checks every V7 via against the
-abstract's pins and M7 obstruction. On the abstract of the routed base of
-commit 42d1244 it placed 187 VDD and 187 VSS vias, each on a strap of its own
-net and at least 72 nm from the obstruction. On the same abstract without the
-openings, all 374 vias lay inside the obstruction and the check failed. With
-the denser straps over the descriptor banks (commit 56ed1c3) it placed 272
-vias of each supply, and passed. Note
+abstract's pins and M7 obstruction. On the abstract of every level it places
+272 VDD and 272 VSS vias, each on a strap of its own net, and passes (run
+``release-1.2-d``). On the abstract without the openings every via lay
+inside the obstruction and the check failed (run record *Closure at the
+frozen outline*, item F6). Note
 that the rule check of OpenROAD's detailed router reported nothing on this
 top, not even a short added on purpose between the two supplies' fixed wires,
 and the router does not route supply nets, so neither catches this fault.

@@ -1,10 +1,11 @@
 Huntite-VSU interface
 =====================
 
-This guide gives everything that you can see at the ports of ``vsu``: the
-signals, the lookup, decision and descriptor words, the configuration
-registers, and the outcome wherever two requests meet on one set, batch,
-bank or register. Cycle numbers count ``core_clk`` rising edges from the edge
+``vsu`` takes one lookup per cycle (a miss, a hit or a configuration access)
+on each of its two lookup channels, answers each with a decision at edge 7,
+and sends the writebacks of dirty victims as row-batch descriptors on one
+writeback channel. The far-memory side reports its write-queue level on
+``wq_level``. Cycle numbers count ``core_clk`` rising edges from the edge
 that accepts a lookup (``lkN_valid`` and ``lkN_ready`` both high), which is
 edge 0.
 
@@ -610,11 +611,13 @@ same in all three:
 Reading ``id`` is the only way for software to know whether the watermark
 rule acts.
 
-The speed grade ``vsu1g`` is built for a ``core_clk`` period of 1.0 ns. It
-behaves as ``eco2`` at every port and register, cycle for cycle, and its
-``id`` bits 7:0 read 0x03. Only the ``core_clk`` period differs, so software
-cannot tell it from ``eco2`` and has no need to. Everything that this guide
-says of ``eco2`` holds for ``vsu1g``.
+The speed grade ``vsu1g`` is built for a ``core_clk`` period of 1.0 ns. On
+the same clocks it behaves as ``eco2`` at every port and register, cycle for
+cycle, and its ``id`` bits 7:0 read 0x03. Only the ``core_clk`` period
+differs, so software cannot tell it from ``eco2`` and has no need to.
+Everything that this guide says of ``eco2`` holds for ``vsu1g``. Note that
+the write-queue level is paced by ``fm_clk``, so at the faster ``core_clk``
+it takes more ``core_clk`` cycles to cross than in ``eco2`` at 900 MHz.
 
 Watermark rule (eco1)
 ~~~~~~~~~~~~~~~~~~~~~

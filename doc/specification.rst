@@ -474,9 +474,10 @@ power grid is the same. Its abstract therefore offers the top level the same
 supply pins and obstructions as that of ``eco2``.
 
 The standard cells are placed afresh, so the grade is a new implementation
-from RTL to GDS and not an ECO of ``eco2``. Synthesis at 1.0 ns gives about 6%
-more cell area, and the netlist may fill up to 50% of the frozen core at the
-start, where the revisions keep to 46%. The clock tree is built afresh. The
+from RTL to GDS and not an ECO of ``eco2``. Synthesis at 1.0 ns gives about 2%
+more cell area than the base's at 1.111 ns, and the netlist, which fills 47%
+of the frozen core at the start, may fill up to 50% there, where the
+revisions keep to 46%. The clock tree is built afresh. The
 scan chains are stitched afresh into 17 chains, 16 on ``core_clk`` and one of
 21 flip-flops on ``fm_clk``, so their order and lengths differ from those of
 ``eco2``.

@@ -59,16 +59,16 @@ Each finding of the reading was fixed, and each fix is in its own commit.
 * Hand-off constraints (F1). The hand-off copied the project SDCs, which
   source the sign-off's helpers. ``flow/handoff_sdc.tcl`` now writes plain
   SDC for each mode at SS, TT and FF, and the read-back loads each in
-  ``sta`` with a clean environment (``runs/handoff-sdc.rst``).
+  ``sta`` with a clean environment (run record *Stand-alone hand-off constraints*).
 * Own checks seen to fail (F2). Twelve planted faults, one or more in each
   own check, are caught by the sign-off's faults check in this run
-  (``runs/own-checks.rst``). The four-state run could not fail with
+  (run record *Faults in the own checks*). The four-state run could not fail with
   ``scan_en`` unknown and now checks every gated clock.
 * README picture (F3). It is now a floorplan view drawn by
   ``flow/floorplan_picture.tcl``, with the full routed view kept in
   ``runs/layout-routed.png``.
 * Wording of the design review (F4). It says what was done, not who did it.
-* ECO room (F5). Measured in ``runs/eco-room.rst``: ten times or more the
+* ECO room (F5). Measured in the run record *Room for the late changes*: ten times or more the
   sites that the changes need near the selectors, the configuration
   registers and the batch slots, and leaves of 4 and 5 sinks behind the
   configuration clock gate. The room was enough, so the placement flow did

@@ -6,7 +6,7 @@ Revision ``eco2`` adds per-class drain thresholds to ``eco1``.
 of ``eco/eco1.patch``, and ``flow/eco2.tcl`` makes the change on the routed
 ``eco1`` layout by query. The run below is ``make signoff-eco2
 SIGNOFF_FLAGS=--record`` on commit 0760a83, on the ``eco1`` layout of
-``runs/eco1.rst``.
+the run record *ECO 1: the watermark rule*.
 
 The change
 ----------

@@ -166,7 +166,7 @@ follows the table.
      - +34
      - 0
      - not run
-     - 3 (global route at a 15% reserve)
+     - not run
      - not run
      - 6,492 (synthesized, at scan area)
      - 47,801 placed (42,656 synthesized)
@@ -176,7 +176,7 @@ follows the table.
      - +28
      - 0
      - +13 (FF)
-     - 0
+     - 0 at a 12% reserve (3 at 15%)
      - 0
      - 7,457
      - 53,496 placed
@@ -190,6 +190,46 @@ follows the table.
      - 0
      - 7,340
      - 52,740 placed (43,244 synthesized)
+   * - record-vsu1g
+     - 9bc58c0
+     - ``vsu1g``: sign-off with ``--record`` on the layout of ``vsu1g-a1``, and the other checks beside it
+     - +28
+     - 0
+     - +11 (FF)
+     - 0
+     - 0
+     - 7,340
+     - 52,740 placed
+   * - release-1.2-a
+     - bf71f4a
+     - sign-off, whole, four levels from a clean clone, stopped; ``base`` failed ``faults`` only (17 of 29 copies lacked databases)
+     - +33 (base)
+     - 0
+     - +12 (FF, base)
+     - 0
+     - 0
+     - 7,207 (base)
+     - 50,334 placed (base)
+   * - faults-needs
+     - 874378b
+     - ``faults`` alone on ``base`` and ``eco1``, with each fault's ``needs`` listed: 29 of 29 and 1 of 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - release-1.2-b
+     - 874378b
+     - sign-off, whole, four levels from a clean clone, stopped with the machine; records nothing
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
    * - release-1.2-c
      - 34ec44b
      - sign-off, whole, four levels, three side by side from a clean clone; base, eco1 and eco2 with the release bars, vsu1g without (open on its listed rows)
@@ -200,6 +240,36 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,262, 7,340
      - 50,334, 50,486, 50,773, 52,740 placed
+   * - rebuild-1.1
+     - 5a75893
+     - layout of ``base``, ``eco1`` and ``eco2`` from a clean clone of release 1.1, final files compared, sign-off not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 7,207, 7,222, 7,262
+     - 50,334, 50,486, 50,773 placed
+   * - ci-idle-1
+     - faa2fab
+     - CI on an idle machine, steps one after another: 2,626 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - ci-idle-2
+     - 81362fe
+     - CI on an idle machine, benches side by side: 1,753 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - signoff-vsu1g-units
      - ee4e104
      - sign-off of ``vsu1g`` from a clean clone, with its unit equivalence checks against ``eco2`` and their two faults (open on its listed rows)
@@ -210,6 +280,16 @@ follows the table.
      - 0
      - 7,340
      - 52,740 placed
+   * - ci-idle-3
+     - ee4e104
+     - CI on an idle machine, with the grade's unit equivalence checks: 1,561 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - release-1.2-d
      - 43499fe
      - sign-off, whole, four levels, three side by side from a clean clone, as ``release-1.2-c`` with the grade's unit checks in; final layouts byte for byte those of ``release-1.2-c``
@@ -220,6 +300,16 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,262, 7,340
      - 50,334, 50,486, 50,773, 52,740 placed
+   * - ci-idle-4
+     - c5bfbaf
+     - CI on an idle machine in two lanes, with the grade's early sign-off: 1,533 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------

@@ -377,7 +377,9 @@ for this and not part of the bench, holds 115 in bank 0. It leaves bank 1
 short with open rows (as ``one_bank_short`` does for phase 1), drains the
 other banks, and then fills them with misses on both channels at every edge
 and ``wb_ready`` low until ``lkN_ready`` falls. The monitor and the probe
-ran on base only, and ``eco1`` was not drawn again.
+ran on base only, and ``eco1`` was not drawn again. Neither is kept in the
+repository, so the figures of this section that rest on them cannot be
+repeated from it.
 
 Mutant 22 is a weakness of the bench. Bank 0 marks the first entry of a
 group of eight as taken when it writes the second, so once every group has

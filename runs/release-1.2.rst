@@ -124,7 +124,7 @@ for speed in ``vsu``, ``vsu_config``, ``vsu_pipeline``, ``vsu_sampler``,
 the batch expiry as a register with the take subtracted one edge late, the
 slot age counted one ahead with a staged push into the closed-batch queue,
 the sampler's compare as one carry-save level, and both sampler products
-formed in every cycle of a step. The run record ``runs/vsu1g.rst`` gives
+formed in every cycle of a step. The run record *Speed grade vsu1g* gives
 each with the paths that it fixes and their slack before and after.
 
 In this run synthesis gave the grade 43,244 cells (``eco2``: 41,980) and
@@ -294,7 +294,7 @@ Runs before this one
   stopped, and none of their verdicts is claimed.
 * Commit 874378b lists each fault's inputs under ``needs``; run
   ``faults-needs`` then caught 29 of 29 and 1 of 1 with the copy rule in
-  force (``runs/own-checks.rst``).
+  force (run record *Faults in the own checks*).
 * ``release-1.2-b`` on a fresh clone of commit 874378b, started 15:40 UTC
   on 2026-12-22. At 17:09 its log read ``SIGNOFF PASS vsu`` (30 checks
   passed, ``faults`` 29 of 29, ``record`` 19 of 19) and ``SIGNOFF PASS
