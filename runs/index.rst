@@ -300,6 +300,16 @@ follows the table.
      - 0
      - 7,207, 7,222, 7,262, 7,340
      - 50,334, 50,486, 50,773, 52,740 placed
+   * - release-1.2-e
+     - ab75a6c
+     - sign-off, whole, four levels, three side by side from a clean clone, as ``release-1.2-d`` with the sampler's equivalence in; final layouts byte for byte those of ``release-1.2-d``
+     - +33, +33, +33, +28 (vsu1g at 1.0 ns)
+     - 0
+     - +12, +12, +12, +11 (FF)
+     - 0
+     - 0
+     - 7,207, 7,222, 7,262, 7,340
+     - 50,334, 50,486, 50,773, 52,740 placed
    * - ci-idle-4
      - c5bfbaf
      - CI on an idle machine in two lanes, with the grade's early sign-off: 1,533 s

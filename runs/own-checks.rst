@@ -241,7 +241,10 @@ These items of the own checks have still never been seen to fail:
 * ``check-handoff-models``: ``cell``, and each item at the corners other
   than the one named in the table.
 * The equivalence of the layout netlists with the RTL (``equiv-layout``,
-  ``equiv-eco1``, ``equiv-eco2``).
+  ``equiv-eco1``, ``equiv-eco2``, and the grade's ``equiv-vsu1g``).
+* The grade's routed design and clock tree (``check-routed`` and
+  ``check-clock`` on ``vsu1g``), which run the revisions' scripts, whose
+  faults were planted in the base.
 
 The stand-alone constraints' read-back was seen to fail by hand (Stand-alone
 hand-off constraints, Planted faults), and so was the test top's vias on
@@ -256,8 +259,8 @@ so it catches a wrong setting but not a wire that a script draws above M7.
 The routed wires are judged by the sign-off's routing check against the
 specification's top layer, M7 (``top_layer``: 0 nets above M7 in each
 level of run ``release-1.2-c``).
-The grid item prints only the code of the grid check's error. The entries
-list no ``needs``. The build held 8.2 GB, and each copy 2.6 GB, with
+The grid item prints only the code of the grid check's error. When these
+entries were first run they listed no ``needs``. The build held 8.2 GB, and each copy 2.6 GB, with
 ``build/flow``, ``build/eco1`` and ``build/eco2`` whole and little of
 ``build/ci`` and ``build/signoff``, so the stage databases were copied
 without them. Whether a larger build keeps them in the copies was not
@@ -267,9 +270,10 @@ The grade's own inputs
 ----------------------
 
 The 1.0 GHz grade ``vsu1g`` has its own constraints, its abstract must equal
-``eco2``'s, and its pins, macros and grid must stand where the released base
-has them. Each own check that reads one of these inputs of the grade has a
-fault in ``signoff/vsu1g.toml``:
+``eco2``'s, its pins, macros and grid must stand where the released base
+has them, and its changed units must equal ``eco2``'s. Each own check that
+reads one of these inputs of the grade has a fault in
+``signoff/vsu1g.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +296,24 @@ fault in ``signoff/vsu1g.toml``:
    * - ``turned_bank_in_grade``
      - ``check-vsu1g``
      - ``rotate_state_bank`` in the grade's routed database
+   * - ``victim_tag_from_s2``
+     - ``equiv-vsu1g-pipeline``
+     - ``vsu1g_victim_tag_stage.patch`` takes the victim's tag from S2
+   * - ``sampler_products_swapped``
+     - ``equiv-vsu1g-sampler``
+     - ``vsu1g_sampler_products_swapped.patch`` loads the low product half
+       from the other operand pair
+   * - ``drain_reads_stale_queue_entry``
+     - ``equiv-vsu1g-writeback``
+     - ``vsu1g_stage_bypass.patch`` lets the drain read a queue entry while
+       its head waits in the stage
 
-All four were caught in the whole sign-off of attempt 0 (run ``vsu1g-a0``,
-commit 5406b62) and again on the final layout (commit 9bc58c0), each
-printing the line that its entry names. The abstract comparison
+The first four were caught in the whole sign-off of attempt 0 (run
+``vsu1g-a0``, commit 5406b62) and again on the final layout (commit
+9bc58c0), each printing the line that its entry names. The two unit faults
+of the lookup units and the writeback were first caught in run
+``signoff-vsu1g-units`` (commit ee4e104), and all seven in run
+``release-1.2-e`` (commit ab75a6c). The abstract comparison
 (``scripts/compare_abstract.py``) was also tried by hand on a copy of
 ``eco2``'s abstract with one VDD strap moved by 0.54 um, where it failed
 ``supply_pins`` and passed the rest. These entries list ``needs`` for the

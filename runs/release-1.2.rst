@@ -271,6 +271,37 @@ final DEF, netlist, parasitics and GDS of all four levels equal those of
 ``release-1.2-c``, so the two runs signed off the same layouts. The
 writeback proofs took 114, 24 and 28 s.
 
+Rerun on commit ab75a6c
+-----------------------
+
+Run ``release-1.2-e`` repeated the release command on a fresh clone of
+commit ab75a6c with an empty build folder (07:38 to 10:27 UTC on
+2026-12-23, 169 minutes). Since 43499fe that commit adds the sampler's
+equivalence with ``eco2``'s to the grade's sign-off with a planted fault,
+gives the grade's pending rows their figures, and changes comments in the
+grade's constraints, settings and three scripts. The verdicts were those of
+``release-1.2-d``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS vsu-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS vsu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN vsu1g (not signed off): 27 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+   PASS  faults       7 of 7 items passed, 575 s
+   equivalence: both lookup units of the grade equal eco2's
+   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... scan_en=0
+   equiv-wb: PASS: the grade's configuration and writeback equal eco2's
+   signoff: every step of base, eco1, eco2 and vsu1g passed, vsu1g open on its listed rows
+
+The EQUIVALENT line is the sampler's check (``make equiv-vsu1g-sampler``),
+13 s of checking after its synthesis. The record check held 19, 20, 20 and
+19 items, the base's faults caught 29 of 29, ``eco1``'s 1 of 1 and the
+grade's 7 of 7, the sampler's fault among them. The SHA-256 sums of the
+final DEF, netlist, parasitics and GDS of all four levels equal those of
+``release-1.2-d``, so the comment changes moved nothing. The writeback
+proofs took 92, 21 and 21 s.
+
 Release 1.1 from its commit
 ---------------------------
 

@@ -4,9 +4,7 @@ Speed grade vsu1g
 The grade ``vsu1g`` is ``eco2`` at 1.0 ns: the ``eco2`` sources with the
 grade's own patch (``eco/vsu1g.patch``), laid out afresh from the RTL on the
 released floorplan with its own constraints (``constraints/vsu1g``) and flow
-settings (``flow/vsu1g``). This record gives the first placement at 1.0 ns
-before any RTL change, each attempt with its cause, change and figures, and
-the grade's sign-off.
+settings (``flow/vsu1g``).
 
 .. figure:: vsu1g.png
    :alt: Floorplan of vsu1g
@@ -24,8 +22,9 @@ Run ``first-1g`` (commit b90f567): the ``eco2`` RTL, with only the design
 file's ``core_clk`` changed, synthesized at 1.0 ns and placed on the released
 floorplan with scan flip-flops, clock gates, 5% OCV and 33 ps of setup
 uncertainty in. Synthesis gave 42,656 cells (6,492 um2 of cells with the
-flip-flops at their scan twins' area), against 36,638 at 1.111 ns, which is
-46.7% of the frozen core at the start. The revisions' floorplan stops at 46%,
+flip-flops at their scan twins' area), against 41,980 for the ``eco2`` RTL
+at 1.111 ns (``synth_cells`` of run ``release-1.2-c``), which is 46.7% of
+the frozen core at the start. The revisions' floorplan stops at 46%,
 so the grade's settings allow 50%. Detailed placement gave 47,801 cells, a
 worst setup slack of +33.9 ps at SS (ideal clocks, estimated wires), no
 negative slack, and 22.4% SLVT.
@@ -100,7 +99,9 @@ the other groups, all with more slack than the writeback's:
      - 30
      - +106.0
 
-476 of the 1,000 endpoints hold less than 111 ps. At 1.0 ns synthesis and
+No endpoint fails at placement. 476 of the 1,000 worst endpoints hold less
+than 111 ps, which serves here as the measure of margin because it is what
+a path of the revisions loses between 1.111 and 1.0 ns. At 1.0 ns synthesis and
 placement repair already shorten the paths that the base's sign-off at
 1.111 ns named first: the sampler's cross-multiplication now holds +49.6 ps
 and the selectors' S3 cost from the state banks +72.9 ps, so the writeback's
@@ -197,7 +198,7 @@ address, the free-map pick or the state bypass from S3 to S5.
        about 20 majority levels of adder and comparator.
      - ``partial_low_q``, ``partial_high_q``, ``product_first_q`` to
        ``best_access_q``, ``best_cost_q``, ``best_q``
-     - +25.1, +197.9 ps
+     - +25.1 (at 12%), +197.9 ps
    * - Sampler products (``vsu_sampler``)
      - Both products of a candidate are formed in every cycle of its step
        by carry-save trees, and ``second_q`` picks one at the partial
@@ -206,6 +207,13 @@ address, the free-map pick or the state bypass from S3 to S5.
      - ``second_q``, ``best_*`` and ``waiting_*`` to ``partial_low_q``,
        ``partial_high_q``
      - +38.9, +41.2 ps
+
+In the second row the figure after the change (+53.5 ps) is the worst
+slack of the design after it, on the close rules that the third change
+fixes. The age comparison's own slack after the change was not recorded.
+The sampler's figure before its compare change (+25.1 ps) is from the
+placement of attempt 0 at a reserve of 12%. At 15% the sampler held
++49.6 ps at the first placement.
 
 With all five changes (run ``vsu1g-a1``, commit 9bc58c0) synthesis gave
 43,244 cells, against 42,656 for the ``eco2`` RTL, with 6.2% SLVT against
@@ -281,7 +289,7 @@ time that each stage takes in the RTL, counted from the release.
      - Time
    * - Reset synchronizer of the ``fm_clk`` side, input register
      - 3
-     - 3.35 ns
+     - 3.75 ns
    * - Tracked level from 0 to 51, one step a cycle
      - 51
      - 63.75 ns
@@ -293,16 +301,20 @@ time that each stage takes in the RTL, counted from the release.
      - 4 ns at 1.0 ns
 
 The first read that can return 51 is accepted about 72 ns after the
-release. At 1.111 ns that is inside the window: the ``eco2`` bench saw 51
-from the read accepted at edge 2523, two edges before its last read (run
-``release-1.2-c``, ``eco2``). At 1.0 ns the window ends at 66 ns. The steps
-of the tracked level and the Gray register alone take 65 ns, and the
-synchronizer adds at least three more ``core_clk`` edges, so no design that
-keeps the specified crossing can pass this case at 1.0 ns, whatever its
-latency elsewhere. A faster climb would change the level in use cycle by
+release. At 1.111 ns that is inside the window: the ``eco2`` bench, whose
+case starts one edge later, saw 51 from the read accepted at edge 2523, two
+edges before its last read at edge 2525 (run ``release-1.2-d``, ``eco2``).
+At 1.0 ns the window ends at 66 ns. The reset synchronizer, the steps of the
+tracked level and the Gray register take 68.75 ns, and the synchronizer
+adds four more ``core_clk`` edges, so no design that keeps the specified
+crossing can pass this case at 1.0 ns, whatever its latency elsewhere. A faster climb would change the level in use cycle by
 cycle against ``eco2``. The case's window is counted in ``core_clk`` edges
 while the climb is paced by ``fm_clk``, and the bench is locked, so the run
 stays a listed miss (``tb/pending``).
+
+No third attempt was made. Timing at 1.0 ns was met in attempts 0 and 1, and
+the grade's open rows all come from this window, which no change of the RTL
+or the layout that keeps the specified crossing can reach.
 
 Equivalence with eco2
 ---------------------
@@ -313,17 +325,21 @@ Equivalence with eco2
 * With the sampler's two changes alone on the ``eco2`` RTL it gave
   EQUIVALENT (exit 0): the checker accepted the certificate of mode replace,
   with ``scan_en`` at 0 and the golden powering up in whatever state serves.
-  The sampler's registers all keep their counterparts.
+  The sampler's registers all keep their counterparts. That run was made on
+  a version of the patch that was not committed. ``make
+  equiv-vsu1g-sampler`` now repeats it from the committed patch, on the
+  ``eco2`` RTL with the grade's sampler in place of its own.
 * With the writeback changes it gave INCONCLUSIVE (exit 2) in each of three
   runs: in mode replace it found no relation between the registers; in mode
   reset, with both resets held for 4 cycles, its search used up its 900 s
   share; with registers that no reset sets chosen after the reset as well,
   the same, with 3,726 registers of the golden left unknown.
 
-The changed units are therefore proved one at a time, each against
-``eco2``'s at its own ports with every input free. The sampler is covered
-by the whole-block run above. The figures below are from the run
-``signoff-vsu1g-units`` (commit ee4e104, see *Record*).
+The changed units are therefore proved one at a time, the lookup units and
+the writeback each against ``eco2``'s at its own ports with every input
+free, and the sampler inside ``eco2``'s RTL. The figures below are from the
+run ``signoff-vsu1g-units`` (commit ee4e104, see *Record*), and those of
+the sampler from run ``release-1.2-e`` (commit ab75a6c).
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +360,12 @@ by the whole-block run above. The figures below are from the run
      - Yosys and sby (``tests/equiv``), k-induction of depth 1 with yices,
        every cycle after a reset (below)
      - PASS, three proofs
+   * - Sampler
+     - ``equiv-vsu1g-sampler``
+     - The equivalence checker, registers free, mode replace, with
+       ``scan_en`` at 0: the ``eco2`` RTL with the grade's sampler in its
+       place, synthesized at 1.0 ns, against the ``eco2`` RTL
+     - EQUIVALENT, 13 s after a synthesis of about 40 s
    * - Wiring of ``vsu.sv``
      - ``equiv-vsu1g-pipeline``
      - Every connection of the four lookup instances as in ``eco2``, each
@@ -432,7 +454,12 @@ and a search from the reset finds a trace of four cycles in which the two
 pairs part. Both stand as faults of the grade's sign-off
 configuration, and the sign-off's ``faults`` check saw each fail in
 ``signoff-vsu1g-units``, with the lines "equivalence: lookup units failed:
-channel0 channel1" and "equiv-wb: pair_free FAIL".
+channel0 channel1" and "equiv-wb: pair_free FAIL". With the sampler's low
+product half loaded from the other operand pair
+(``tests/cases/faults/vsu1g_sampler_products_swapped.patch``), the
+sampler's check ends NOT-EQUIVALENT ("Found difference for PO:
+u_writeback.u_desc_bank0.u_ram.wd_in[38]"), and the sign-off's ``faults``
+check saw it fail in ``release-1.2-e``.
 
 The registers of the grade that have no counterpart in ``eco2``, and the
 runs of the bench that exercise them (from a reading of the bench):
@@ -515,7 +542,7 @@ from an empty build folder and ran its whole sign-off in one run: SIGNOFF
 OPEN with 27 checks passed, ``goals`` among them, and four open on the five
 listed rows (``bench``, ``gatesim``, ``coverage``, ``mutants``). Its
 figures equal those above, and each of the grade's own checks passed again
-(``runs/release-1.2.rst``).
+(run record *Release 1.2*).
 
 Run ``signoff-vsu1g-units`` (commit ee4e104) ran ``make signoff-vsu1g`` on
 a fresh clone with an empty build folder, 102 minutes in all, after the
