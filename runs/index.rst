@@ -320,6 +320,16 @@ follows the table.
      - not read
      - not read
      - not read
+   * - ci-idle-5
+     - a443f46
+     - CI on an idle machine in two lanes, with the sampler's equivalence and the grade's placement check: 1,234 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Records
 -------

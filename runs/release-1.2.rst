@@ -236,7 +236,14 @@ exceptions and sdc passed. Memory in use peaked at 10.3 GB.
    * - Total
      - 1,533 s (26 minutes)
 
-The layout lane ended after 407 s. In the bench lane, the base's bench and
+Run ``ci-idle-5`` on commit a443f46, which adds the sampler's equivalence
+to the bench lane and the grade's placement check to the layout lane, took
+1,234 s on the same idle machine and passed every step. The bench lane took
+1,233 s and the layout lane 328 s (layout 78 s, early sign-off 90 s, the
+grade's layout and checks 47 s, its early sign-off 96 s). The sampler's
+check read EQUIVALENT inside the bench lane.
+
+In ``ci-idle-4`` the layout lane ended after 407 s. In the bench lane, the base's bench and
 coverage ended after 724 s and its mutants after 1,172 s, ``eco1``'s bench
 after 838 s, and those of ``eco2`` and ``vsu1g`` after 1,496 s and 1,530 s.
 The build of the grade's bench took 1,475 s of that, against about 24
