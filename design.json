@@ -41,7 +41,7 @@
       "+test=store_full",
       "+test=core_reset",
       "+test=fm_reset",
-      "+test=config",
+      "+test=config,chance_kept",
       "+test=epoch,occupancy",
       "+test=selection",
       "+test=slots"

@@ -1,10 +1,10 @@
 diff --git a/design.json b/design.json
-index 93a89c2..6f359fb 100644
+index 481cc97..5e57c8f 100644
 --- a/design.json
 +++ b/design.json
 @@ -43,8 +43,8 @@
        "+test=fm_reset",
-       "+test=config",
+       "+test=config,chance_kept",
        "+test=epoch,occupancy",
 -      "+test=selection",
 -      "+test=slots"
@@ -91,7 +91,7 @@ index 8d8e5e1..053662b 100644
    logic write;
  
 diff --git a/rtl/vsu_pipeline.sv b/rtl/vsu_pipeline.sv
-index 0312a2d..2c9b73a 100644
+index ddb7247..228cb3c 100644
 --- a/rtl/vsu_pipeline.sv
 +++ b/rtl/vsu_pipeline.sv
 @@ -13,7 +13,8 @@ module vsu_pipeline #(
@@ -128,7 +128,7 @@ index 0312a2d..2c9b73a 100644
  
    logic         s3_valid_q;
    logic [1:0]   s3_kind_q;
-@@ -269,7 +273,8 @@ module vsu_pipeline #(
+@@ -268,7 +272,8 @@ module vsu_pipeline #(
      s1_lower_q <= s0_lower;
      s1_upper_q <= s0_upper;
      s1_weight_q <= cfg_weight;
@@ -138,7 +138,7 @@ index 0312a2d..2c9b73a 100644
      s1_chance_enable_q <= cfg_chance_enable;
      s1_match_enable_q <= cfg_match_enable;
    end
-@@ -327,6 +332,7 @@ module vsu_pipeline #(
+@@ -326,6 +331,7 @@ module vsu_pipeline #(
      s2_queue_q <= s1_queue_q;
      s2_chance_enable_q <= s1_chance_enable_q;
      s2_match_enable_q <= s1_match_enable_q;
@@ -146,14 +146,14 @@ index 0312a2d..2c9b73a 100644
    end
  
    // S2: resolve the set state behind the update two edges ahead
-@@ -361,6 +367,7 @@ module vsu_pipeline #(
+@@ -359,6 +365,7 @@ module vsu_pipeline #(
    assign s2_q = s2_queue_q;
    assign s2_chance_enable = s2_chance_enable_q;
    assign s2_match_enable = s2_match_enable_q;
 +  assign s2_above = s2_above_q;
  
-   always_comb begin
-     for (int w = 0; w < 8; w++) begin
+   // S2: take the chance bits from the entry, else from the lookup
+   // A miss always leaves the victim's bit set, so an entry without chance bits
 diff --git a/rtl/vsu_selector.sv b/rtl/vsu_selector.sv
 index 511f66a..20a8a19 100644
 --- a/rtl/vsu_selector.sv
@@ -215,7 +215,7 @@ index 511f66a..20a8a19 100644
      end
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index d7f839e..c98847f 100644
+index fbdb252..e0382a8 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
 @@ -32,7 +32,7 @@ package vsu_model_pkg;
@@ -227,7 +227,7 @@ index d7f839e..c98847f 100644
  
    // Words
  
-@@ -215,7 +215,7 @@ package vsu_model_pkg;
+@@ -213,7 +213,7 @@ package vsu_model_pkg;
    function automatic choice_t select_victim(bit [7:0] valid, bit [7:0] dirty, bit [7:0] cxl,
                                              bit [7:0][2:0] age, bit [7:0] chance,
                                              int lower, int upper, int weight, bit [3:0] enable,
@@ -236,7 +236,7 @@ index d7f839e..c98847f 100644
      choice_t choice;
      bit [7:0] candidates;
      int key [8];
-@@ -255,6 +255,11 @@ package vsu_model_pkg;
+@@ -253,6 +253,11 @@ package vsu_model_pkg;
                cost += 8;
              end
            end
@@ -248,7 +248,7 @@ index d7f839e..c98847f 100644
            key[count] = cost * 64 + (7 - int'(age[w])) * 8 + w;
            order[count] = w;
            count++;
-@@ -278,7 +283,7 @@ package vsu_model_pkg;
+@@ -276,7 +281,7 @@ package vsu_model_pkg;
        for (int i = 0; i < count && !found; i++) begin
          int w;
          w = order[i];
@@ -257,7 +257,7 @@ index d7f839e..c98847f 100644
            choice.used[w] = 1'b1;
          end else begin
            victim = w;
-@@ -708,6 +713,7 @@ package vsu_model_pkg;
+@@ -706,6 +711,7 @@ package vsu_model_pkg;
      lookup_t   lookup;
      bit [3:0]  enable;
      int        weight;
@@ -281,7 +281,7 @@ index d7f839e..c98847f 100644
      int    sampler_switches;
      int    epochs_ended;
      int    epoch_end_edge;
-@@ -863,7 +869,6 @@ package vsu_model_pkg;
+@@ -864,7 +870,6 @@ package vsu_model_pkg;
        edge_now = 0;
        registers = new();
        sampler = new();
@@ -289,7 +289,7 @@ index d7f839e..c98847f 100644
        sampler_switches = 0;
        epochs_ended = 0;
        epoch_end_edge = -1;
-@@ -1012,8 +1017,7 @@ package vsu_model_pkg;
+@@ -1014,8 +1019,7 @@ package vsu_model_pkg;
      function void level_change(int clock_edge, int old_level, int new_level, int settle_edges);
        level_windows.push_back('{start: clock_edge, stop: clock_edge + settle_edges,
                                  low: (old_level < new_level) ? old_level : new_level,
@@ -299,7 +299,7 @@ index d7f839e..c98847f 100644
      endfunction
  
      function void level_range(int clock_edge, output int low, output int high);
-@@ -1028,9 +1032,14 @@ package vsu_model_pkg;
+@@ -1030,9 +1034,14 @@ package vsu_model_pkg;
            if (level_windows[i].high > high) high = level_windows[i].high;
          end
        end
@@ -316,7 +316,7 @@ index d7f839e..c98847f 100644
        end
      endfunction
  
-@@ -1046,6 +1055,7 @@ package vsu_model_pkg;
+@@ -1048,6 +1057,7 @@ package vsu_model_pkg;
        record.lookup = lookup;
        record.enable = registers.enable;
        record.weight = int'(registers.weight);
@@ -324,7 +324,7 @@ index d7f839e..c98847f 100644
        bounds_in_use(clock_edge, record.lower, record.upper);
        group = sample_group(lookup.set);
        if (group >= 0) begin
-@@ -1364,6 +1374,8 @@ package vsu_model_pkg;
+@@ -1378,6 +1388,8 @@ package vsu_model_pkg;
        int level_high;
        int q_low;
        int q_high;
@@ -333,7 +333,7 @@ index d7f839e..c98847f 100644
        choice_t first_choice;
        bit have_first;
        bit [7:0] candidates;
-@@ -1375,9 +1387,27 @@ package vsu_model_pkg;
+@@ -1389,9 +1401,27 @@ package vsu_model_pkg;
        q_low = level_low >> 4;
        q_high = level_high >> 4;
        if (!record.enable[3] || (&lookup.valid) == 1'b0 || (candidates & lookup.dirty) == 0) begin
@@ -363,7 +363,7 @@ index d7f839e..c98847f 100644
          level_loose_checks++;
        end
  
-@@ -1414,10 +1444,10 @@ package vsu_model_pkg;
+@@ -1428,10 +1458,10 @@ package vsu_model_pkg;
  
        have_first = 1'b0;
        foreach (masks[i]) begin
@@ -376,7 +376,7 @@ index d7f839e..c98847f 100644
            if (!have_first) begin
              first_choice = choice;
              have_first = 1'b1;
-@@ -1430,10 +1460,10 @@ package vsu_model_pkg;
+@@ -1444,10 +1474,10 @@ package vsu_model_pkg;
        end
  
        if (good.size() == 0) begin
@@ -390,7 +390,7 @@ index d7f839e..c98847f 100644
        end
  
 diff --git a/tb/vsu_tb.sv b/tb/vsu_tb.sv
-index 9d2f237..13178b8 100644
+index 1960d95..39ef8f8 100644
 --- a/tb/vsu_tb.sv
 +++ b/tb/vsu_tb.sv
 @@ -140,7 +140,7 @@ module vsu_tb;
@@ -402,7 +402,7 @@ index 9d2f237..13178b8 100644
  
    // Ports
  
-@@ -238,6 +238,7 @@ module vsu_tb;
+@@ -241,6 +241,7 @@ module vsu_tb;
    int         next_token = 1;
    bit [63:0]  replies [int];
    bit [79:0]  decision_words [int];
@@ -410,7 +410,7 @@ index 9d2f237..13178b8 100644
    int         status_levels [$];
  
    // port history
-@@ -685,11 +686,13 @@ module vsu_tb;
+@@ -712,11 +713,13 @@ module vsu_tb;
      take1 = lk1_valid && lk1_ready;
      model.accept_edge(clock_edge, take0, lk0_data, take1, lk1_data);
      if (take0) begin
@@ -424,7 +424,7 @@ index 9d2f237..13178b8 100644
        flight[1].push_back(offer_request[1]);
        offer_valid[1] = 1'b0;
        accepted[1]++;
-@@ -844,10 +847,13 @@ module vsu_tb;
+@@ -871,10 +874,13 @@ module vsu_tb;
      #0.4;
      fm_rst_n = 1'b0;
      start = edge_count;
@@ -439,7 +439,7 @@ index 9d2f237..13178b8 100644
      $display("[edge %0d] fm_rst_n held for %0d fm_clk cycles from edge %0d", edge_count, hold_cycles, start);
    endtask
  
-@@ -3003,6 +3009,364 @@ module vsu_tb;
+@@ -3149,6 +3155,364 @@ module vsu_tb;
      wait_quiet();
    endtask
  
@@ -804,7 +804,7 @@ index 9d2f237..13178b8 100644
    // Dispatch
  
    initial begin
-@@ -3065,6 +3429,7 @@ module vsu_tb;
+@@ -3212,6 +3576,7 @@ module vsu_tb;
        "occupancy": test_occupancy();
        "selection": test_selection();
        "slots": test_slots();

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 6f359fb..d8a7c92 100644
+index 5e57c8f..5317b84 100644
 --- a/design.json
 +++ b/design.json
 @@ -39,12 +39,12 @@
@@ -9,7 +9,7 @@ index 6f359fb..d8a7c92 100644
 -      "+test=core_reset",
 -      "+test=fm_reset",
 +      "+test=core_reset,fm_reset",
-       "+test=config",
+       "+test=config,chance_kept",
        "+test=epoch,occupancy",
        "+test=selection,slots",
 -      "+test=watermark"
@@ -176,7 +176,7 @@ index ce13e96..f1e6c92 100644
      further_pick = (closed_count_q <= 6'(QUEUE_DEPTH - RESERVE - 1)) ? oldest_slot(due, older) : '0;
    end
 diff --git a/tb/vsu_model.sv b/tb/vsu_model.sv
-index c98847f..d35cbfe 100644
+index e0382a8..74d9754 100644
 --- a/tb/vsu_model.sv
 +++ b/tb/vsu_model.sv
 @@ -29,10 +29,12 @@ package vsu_model_pkg;
@@ -193,7 +193,7 @@ index c98847f..d35cbfe 100644
  
    // Words
  
-@@ -310,7 +312,8 @@ package vsu_model_pkg;
+@@ -308,7 +310,8 @@ package vsu_model_pkg;
      bit [3:0]  lower;
      bit [3:0]  upper;
      bit [15:0] epoch;
@@ -203,7 +203,7 @@ index c98847f..d35cbfe 100644
      bit [15:0] age_limit;
      bit [6:0]  wq_high;
  
-@@ -324,7 +327,8 @@ package vsu_model_pkg;
+@@ -322,7 +325,8 @@ package vsu_model_pkg;
        lower = 4'd0;
        upper = 4'd8;
        epoch = 16'd4096;
@@ -213,7 +213,7 @@ index c98847f..d35cbfe 100644
        age_limit = 16'd1024;
        wq_high = 7'd96;
      endfunction
-@@ -336,13 +340,21 @@ package vsu_model_pkg;
+@@ -334,13 +338,21 @@ package vsu_model_pkg;
          REG_WEIGHT: return 64'(weight);
          REG_BOUNDS: return {52'd0, upper, 4'd0, lower};
          REG_EPOCH: return 64'(epoch);
@@ -236,7 +236,7 @@ index c98847f..d35cbfe 100644
      // store the field bits of a write, clamped to their range
      function void write(bit [7:0] addr, bit [63:0] data);
        case (addr)
-@@ -354,14 +366,11 @@ package vsu_model_pkg;
+@@ -352,14 +364,11 @@ package vsu_model_pkg;
          end
          REG_EPOCH: epoch = (data[15:0] < 16'd64) ? 16'd64 : data[15:0];
          REG_THRESHOLD: begin
@@ -255,7 +255,7 @@ index c98847f..d35cbfe 100644
          REG_AGE_LIMIT: age_limit = (data[15:0] < 16'd16) ? 16'd16 : data[15:0];
          REG_WQ_HIGH: wq_high = data[6:0];
          default: ;
-@@ -554,14 +563,15 @@ package vsu_model_pkg;
+@@ -552,14 +561,15 @@ package vsu_model_pkg;
        return total;
      endfunction
  
@@ -274,7 +274,7 @@ index c98847f..d35cbfe 100644
                       (clock_edge - 1 - slot[s].open_edge) >= age_limit + delta;
            if (eligible && (best < 0 || saturated_age(s, clock_edge) > saturated_age(best, clock_edge))) begin
              best = s;
-@@ -601,7 +611,7 @@ package vsu_model_pkg;
+@@ -599,7 +609,7 @@ package vsu_model_pkg;
      endfunction
  
      // run one edge of allocation and closes, and return 0 when an observed slot disagrees
@@ -283,7 +283,7 @@ index c98847f..d35cbfe 100644
        bit [NUM_BATCHES-1:0] free_before;
        bit [NUM_BATCHES-1:0] taken;
        bit [NUM_BATCHES-1:0] opened;
-@@ -667,7 +677,7 @@ package vsu_model_pkg;
+@@ -665,7 +675,7 @@ package vsu_model_pkg;
                if (j < k && used_slot[j] >= 0) exclude[used_slot[j]] = 1'b1;
              end
              exclude |= opened;
@@ -292,7 +292,7 @@ index c98847f..d35cbfe 100644
              if (target < 0) begin
                return 1'b0;
              end
-@@ -686,7 +696,7 @@ package vsu_model_pkg;
+@@ -684,7 +694,7 @@ package vsu_model_pkg;
        // count closes after both appends
        for (int s = 0; s < NUM_BATCHES; s++) begin
          if (append_inst[s] >= 0 && slot[s].open && slot[s].inst == append_inst[s] &&
@@ -311,7 +311,7 @@ index c98847f..d35cbfe 100644
      int age_limit;
    } writeback_setting_t;
  
-@@ -928,7 +939,7 @@ package vsu_model_pkg;
+@@ -929,7 +940,7 @@ package vsu_model_pkg;
        bounds_events.delete();
        add_bounds_event(-1000000, 0, 8, 1'b1);
        writeback_settings.delete();
@@ -320,7 +320,7 @@ index c98847f..d35cbfe 100644
        for (int c = 0; c < 2; c++) begin
          entries[c].delete();
          pending[c].delete();
-@@ -999,12 +1010,15 @@ package vsu_model_pkg;
+@@ -1001,12 +1012,15 @@ package vsu_model_pkg;
        end
      endfunction
  
@@ -339,7 +339,7 @@ index c98847f..d35cbfe 100644
            age_limit = writeback_settings[i].age_limit;
          end
        end
-@@ -1136,8 +1150,10 @@ package vsu_model_pkg;
+@@ -1141,8 +1155,10 @@ package vsu_model_pkg;
        if (addr == REG_BOUNDS) begin
          add_bounds_event(clock_edge + 1, int'(registers.lower), int'(registers.upper), 1'b1);
        end
@@ -352,7 +352,7 @@ index c98847f..d35cbfe 100644
                                         age_limit: int'(registers.age_limit)});
        end
      endfunction
-@@ -1760,7 +1776,7 @@ package vsu_model_pkg;
+@@ -1774,7 +1790,7 @@ package vsu_model_pkg;
  
      function void process_edge(int clock_edge);
        alloc_t edge_allocs [$];
@@ -361,7 +361,7 @@ index c98847f..d35cbfe 100644
        int age_limit;
        int used_high;
        bit all_high;
-@@ -1817,7 +1833,7 @@ package vsu_model_pkg;
+@@ -1831,7 +1847,7 @@ package vsu_model_pkg;
            if (room != 2) states[i].denied_left = -1;
            shortage = shortage_state(states[i], clock_edge, used_high);
            regular = states[i].oldest(clock_edge, 1'b1, threshold, age_limit, '0);
@@ -371,7 +371,7 @@ index c98847f..d35cbfe 100644
              if (shortage == 1) begin
                options.push_back(any);
 diff --git a/tb/vsu_tb.sv b/tb/vsu_tb.sv
-index 13178b8..9c54bc1 100644
+index 39ef8f8..b81b5f5 100644
 --- a/tb/vsu_tb.sv
 +++ b/tb/vsu_tb.sv
 @@ -140,7 +140,7 @@ module vsu_tb;
@@ -383,7 +383,7 @@ index 13178b8..9c54bc1 100644
  
    // Ports
  
-@@ -247,6 +247,7 @@ module vsu_tb;
+@@ -250,6 +250,7 @@ module vsu_tb;
    bit         wb_in_batch = 1'b0;
    int         accepted [2] = '{0, 0};
    int         transfer_edges [$];
@@ -391,7 +391,7 @@ index 13178b8..9c54bc1 100644
    int         ready_low_edges = 0;
    int         ready_fall_edge = -1;
    int         ready_rise_edge = -1;
-@@ -738,6 +739,7 @@ module vsu_tb;
+@@ -765,6 +766,7 @@ module vsu_tb;
      if (transfer) begin
        model.drain_seen(clock_edge, wb_data);
        transfer_edges.push_back(clock_edge);
@@ -399,7 +399,7 @@ index 13178b8..9c54bc1 100644
        wb_in_batch = !wb_data[44];
        check_batch_line(wb_data);
      end else if (!wb_ready) begin
-@@ -2221,8 +2223,9 @@ module vsu_tb;
+@@ -2248,8 +2250,9 @@ module vsu_tb;
      config_write(8'h85, 64'd3);
      config_read(REG_WEIGHT, value);
      expect_equal("weight after refused writes", int'(value), 4);
@@ -410,7 +410,7 @@ index 13178b8..9c54bc1 100644
  
      // change settings under lookups in flight on both channels
      $display("[edge %0d] settings written under lookups in flight", edge_count);
-@@ -3367,6 +3370,340 @@ module vsu_tb;
+@@ -3513,6 +3516,340 @@ module vsu_tb;
      wait_edges(100);
    endtask
  
@@ -751,7 +751,7 @@ index 13178b8..9c54bc1 100644
    // Dispatch
  
    initial begin
-@@ -3430,6 +3767,7 @@ module vsu_tb;
+@@ -3577,6 +3914,7 @@ module vsu_tb;
        "selection": test_selection();
        "slots": test_slots();
        "watermark": test_watermark();

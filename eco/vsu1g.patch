@@ -1,3 +1,5 @@
+diff --git a/design.json b/design.json
+index 5317b84..72e2c36 100644
 --- a/design.json
 +++ b/design.json
 @@ -19,7 +19,7 @@
@@ -18,9 +20,11 @@
    "goal": null,
    "lineage": {"kind": "own", "documents": ["HAP: Hybrid-Memory-Aware Partition in Shared Last-Level Cache"]}
  }
+diff --git a/rtl/vsu.sv b/rtl/vsu.sv
+index 46c78db..3b06a59 100644
 --- a/rtl/vsu.sv
 +++ b/rtl/vsu.sv
-@@ -66,7 +66,7 @@
+@@ -66,7 +66,7 @@ module vsu #(
    logic [15:0] cfg_epoch;
    logic [5:0]  cfg_threshold_local;
    logic [5:0]  cfg_threshold_cxl;
@@ -29,7 +33,7 @@
    logic [6:0]  cfg_wq_high;
    logic        bounds_write;
    logic [3:0]  bounds_lower;
-@@ -93,7 +93,7 @@
+@@ -93,7 +93,7 @@ module vsu #(
      .cfg_epoch     (cfg_epoch),
      .cfg_threshold_local (cfg_threshold_local),
      .cfg_threshold_cxl   (cfg_threshold_cxl),
@@ -38,7 +42,7 @@
      .cfg_wq_high   (cfg_wq_high),
      .bounds_write  (bounds_write),
      .bounds_lower  (bounds_lower),
-@@ -213,6 +213,7 @@
+@@ -213,6 +213,7 @@ module vsu #(
    logic [47:0]  s4_age;
    logic [15:0]  s4_chance;
    logic [15:0]  s4_chance_used;
@@ -46,7 +50,7 @@
  
    logic         alloc_valid0;
    logic [37:0]  alloc_line0;
-@@ -291,6 +292,7 @@
+@@ -291,6 +292,7 @@ module vsu #(
      .s4_age            (s4_age[23:0]),
      .s4_chance         (s4_chance[7:0]),
      .s4_chance_used    (s4_chance_used[7:0]),
@@ -54,7 +58,7 @@
      .alloc_valid       (alloc_valid0),
      .alloc_line        (alloc_line0),
      .alloc_class       (alloc_class0),
-@@ -364,6 +366,7 @@
+@@ -364,6 +366,7 @@ module vsu #(
      .s4_age            (s4_age[47:24]),
      .s4_chance         (s4_chance[15:8]),
      .s4_chance_used    (s4_chance_used[15:8]),
@@ -62,7 +66,7 @@
      .alloc_valid       (alloc_valid1),
      .alloc_line        (alloc_line1),
      .alloc_class       (alloc_class1),
-@@ -420,7 +423,8 @@
+@@ -420,7 +423,8 @@ module vsu #(
      .s4_victim_cxl    (s4_victim_cxl[0]),
      .s4_age           (s4_age[23:0]),
      .s4_chance        (s4_chance[7:0]),
@@ -72,7 +76,7 @@
    );
  
    vsu_selector u_selector1 (
-@@ -448,7 +452,8 @@
+@@ -448,7 +452,8 @@ module vsu #(
      .s4_victim_cxl    (s4_victim_cxl[1]),
      .s4_age           (s4_age[47:24]),
      .s4_chance        (s4_chance[15:8]),
@@ -82,7 +86,7 @@
    );
  
    // match rows and schedule writebacks
-@@ -476,7 +481,7 @@
+@@ -476,7 +481,7 @@ module vsu #(
      .scan_en       (scan_en),
      .cfg_threshold_local (cfg_threshold_local),
      .cfg_threshold_cxl   (cfg_threshold_cxl),
@@ -91,9 +95,11 @@
      .alloc_valid0  (alloc_valid0),
      .alloc_line0   (alloc_line0),
      .alloc_class0  (alloc_class0),
+diff --git a/rtl/vsu_config.sv b/rtl/vsu_config.sv
+index 7043c89..780c9da 100644
 --- a/rtl/vsu_config.sv
 +++ b/rtl/vsu_config.sv
-@@ -17,7 +17,7 @@
+@@ -17,7 +17,7 @@ module vsu_config #(
    output logic [15:0] cfg_epoch,
    output logic [5:0]  cfg_threshold_local,
    output logic [5:0]  cfg_threshold_cxl,
@@ -102,7 +108,7 @@
    output logic [6:0]  cfg_wq_high,
    output logic        bounds_write,
    output logic [3:0]  bounds_lower,
-@@ -153,9 +153,11 @@
+@@ -153,9 +153,11 @@ module vsu_config #(
    assign cfg_epoch = epoch_q;
    assign cfg_threshold_local = threshold_q;
    assign cfg_threshold_cxl = threshold_cxl_q;
@@ -115,9 +121,11 @@
    // count refused state reads
    logic [31:0] refused_q;
    logic [32:0] refused_plus1;
+diff --git a/rtl/vsu_pipeline.sv b/rtl/vsu_pipeline.sv
+index 228cb3c..ad3bf0c 100644
 --- a/rtl/vsu_pipeline.sv
 +++ b/rtl/vsu_pipeline.sv
-@@ -64,6 +64,7 @@
+@@ -64,6 +64,7 @@ module vsu_pipeline #(
    input  logic [23:0]  s4_age,
    input  logic [7:0]   s4_chance,
    input  logic [7:0]   s4_chance_used,
@@ -125,8 +133,8 @@
    output logic         alloc_valid,
    output logic [37:0]  alloc_line,
    output logic         alloc_class,
-@@ -138,7 +139,8 @@
-   logic [3:0]   s4_seq_q;
+@@ -136,7 +137,8 @@ module vsu_pipeline #(
+   logic [20:0]  s4_set_q;
    logic [1:0]   s4_bank_q;
    logic [7:0]   s4_row_q;
 -  logic [127:0] s4_tags_q;
@@ -135,8 +143,8 @@
    logic         s4_held_q;
  
    logic         s5_valid_q;
-@@ -409,10 +411,26 @@
-     s4_seq_q <= s3_seq_q;
+@@ -419,10 +421,26 @@ module vsu_pipeline #(
+     s4_set_q <= s3_set_q;
      s4_bank_q <= s3_bank_q;
      s4_row_q <= s3_row_q;
 -    s4_tags_q <= s3_tags_q;
@@ -163,7 +171,7 @@
    // S4: send the state update
    assign upd_valid = s4_update;
    assign upd_bank = s4_bank_q;
-@@ -421,7 +439,7 @@
+@@ -431,7 +449,7 @@ module vsu_pipeline #(
  
    // S4: request a writeback descriptor
    assign alloc_valid = s4_update && s4_victim_valid && s4_victim_dirty;
@@ -171,10 +179,12 @@
 +  assign alloc_line = {s4_victim_tag_q, s4_set_q, 1'(CHANNEL)};
    assign alloc_class = s4_victim_cxl;
  
-   // S4: assemble the decision word, batch added at S5
+   // S4: number the decisions of the channel
+diff --git a/rtl/vsu_sampler.sv b/rtl/vsu_sampler.sv
+index f398206..dbfc2fc 100644
 --- a/rtl/vsu_sampler.sv
 +++ b/rtl/vsu_sampler.sv
-@@ -199,19 +199,62 @@
+@@ -199,19 +199,62 @@ module vsu_sampler (
      end
    end
  
@@ -241,7 +251,7 @@
    assign product = 36'(partial_low_q) + {partial_high_q, 8'd0};
  
    vsu_clock_gate u_cg_product (
-@@ -222,11 +265,36 @@
+@@ -222,11 +265,36 @@ module vsu_sampler (
    );
  
    always_ff @(posedge product_clk) begin
@@ -280,7 +290,7 @@
    // Scan upward, so a tie keeps the lower group. Best stays at group 0 with
    // no access until some group has one.
    logic candidate_wins;
-@@ -234,7 +302,7 @@
+@@ -234,7 +302,7 @@ module vsu_sampler (
    logic best_clk;
  
    assign best_accessed = (best_access_q != 16'd0);
@@ -289,9 +299,11 @@
  
    always_ff @(posedge clk) begin
      if (epoch_end) begin
+diff --git a/rtl/vsu_selector.sv b/rtl/vsu_selector.sv
+index 20a8a19..7ff0138 100644
 --- a/rtl/vsu_selector.sv
 +++ b/rtl/vsu_selector.sv
-@@ -25,7 +25,8 @@
+@@ -25,7 +25,8 @@ module vsu_selector (
    output logic        s4_victim_cxl,
    output logic [23:0] s4_age,
    output logic [7:0]  s4_chance,
@@ -301,7 +313,7 @@
  );
  
    // S3: find the candidates
-@@ -233,6 +234,8 @@
+@@ -233,6 +234,8 @@ module vsu_selector (
      end
    end
  
@@ -310,9 +322,11 @@
    assign new_chance = s3_hit_q ? s3_chance_q : ((s3_chance_q & ~used) | victim);
  
    always_comb begin
+diff --git a/rtl/vsu_writeback.sv b/rtl/vsu_writeback.sv
+index f1e6c92..762c707 100644
 --- a/rtl/vsu_writeback.sv
 +++ b/rtl/vsu_writeback.sv
-@@ -8,7 +8,7 @@
+@@ -8,7 +8,7 @@ module vsu_writeback #(
    input  logic                          scan_en,
    input  logic [5:0]                    cfg_threshold_local,
    input  logic [5:0]                    cfg_threshold_cxl,
@@ -321,7 +335,7 @@
    input  logic                          alloc_valid0,
    input  logic [37:0]                   alloc_line0,
    input  logic                          alloc_class0,
-@@ -37,7 +37,8 @@
+@@ -37,7 +37,8 @@ module vsu_writeback #(
    logic [31:0]      mask_q [NB];
    logic [5:0]       count_q [NB];
    logic [8:0]       head_q [NB];
@@ -331,7 +345,7 @@
    logic [PAIRS-1:0] before_q;
  
    // descriptor store
-@@ -53,7 +54,13 @@
+@@ -53,7 +54,13 @@ module vsu_writeback #(
    logic [8:0] queue_q [QUEUE_DEPTH];
    logic [4:0] queue_rd_q;
    logic [4:0] queue_wr_q;
@@ -346,7 +360,7 @@
  
    // drain engine
    logic       read_pending_q;
-@@ -193,13 +200,13 @@
+@@ -193,13 +200,13 @@ module vsu_writeback #(
                  | (bank_ready[0] & bank_ready[1] & bank_ready[3])
                  | (bank_ready[0] & bank_ready[2] & bank_ready[3])
                  | (bank_ready[1] & bank_ready[2] & bank_ready[3]);
@@ -363,7 +377,7 @@
    end
  
    // match the victims against the table before the edge
-@@ -297,7 +304,7 @@
+@@ -297,7 +304,7 @@ module vsu_writeback #(
      read_word = bank_rdata[read_bank_q][53:0];
      follow_valid = read_pending_q ? read_word[48] : saved_valid_q;
      follow_addr = read_pending_q ? read_word[47:39] : saved_addr_q;
@@ -372,7 +386,7 @@
      fifo_pop = (fifo_count_q != 2'd0) & ~skid_valid_q;
      fifo_room = 3'(fifo_count_q) + 3'(read_pending_q) - 3'(fifo_pop) <= 3'd1;
      read_issue = fifo_room & (follow_valid | (queue_rd_q != queue_wr_q));
-@@ -511,6 +518,15 @@
+@@ -511,6 +518,15 @@ module vsu_writeback #(
    end
  
    // table state
@@ -388,7 +402,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        open_q <= '0;
-@@ -522,11 +538,11 @@
+@@ -522,11 +538,11 @@ module vsu_writeback #(
    always_ff @(posedge clk) begin
      for (int slot = 0; slot < NB; slot++) begin
        if (opened0[slot] | opened1[slot]) begin
@@ -403,7 +417,7 @@
        end
      end
      for (int row = 0; row < NB; row++) begin
-@@ -618,22 +634,48 @@
+@@ -618,22 +634,48 @@ module vsu_writeback #(
    end
  
    // closed-batch queue
@@ -457,7 +471,7 @@
    for (genvar group = 0; group < QUEUE_GROUPS; group++) begin : g_queue
      logic       queue_clk;
      logic [8:0] entry_r [4];
-@@ -659,20 +701,24 @@
+@@ -659,20 +701,24 @@ module vsu_writeback #(
    end
  
    // count closed batches until their last descriptor is taken
@@ -486,7 +500,7 @@
      end
    end
  
-@@ -717,7 +763,7 @@
+@@ -717,7 +763,7 @@ module vsu_writeback #(
    end
  
    // port pair
@@ -495,7 +509,7 @@
    logic out_load;
  
    assign out_load = ~out_valid_q | wb_ready;
-@@ -751,7 +797,7 @@
+@@ -751,7 +797,7 @@ module vsu_writeback #(
      if (!rst_n) begin
        admit_q <= 1'b0;
      end else begin

@@ -74,7 +74,6 @@ module vsu_pipeline #(
   logic         s1_valid_q;
   logic [1:0]   s1_kind_q;
   logic [20:0]  s1_set_q;
-  logic [3:0]   s1_seq_q;
   logic [2:0]   s1_hit_way_q;
   logic [1:0]   s1_bank_q;
   logic [7:0]   s1_row_q;
@@ -84,6 +83,7 @@ module vsu_pipeline #(
   logic [23:0]  s1_way_age_q;
   logic [127:0] s1_tags_q;
   logic         s1_follows_q;
+  logic [4:0]   s1_chance_q;
   logic         s1_grant_q;
   logic         s1_bypass_entry_q;
   logic         s1_bypass_set_q;
@@ -97,7 +97,6 @@ module vsu_pipeline #(
   logic         s2_valid_q;
   logic [1:0]   s2_kind_q;
   logic [20:0]  s2_set_q;
-  logic [3:0]   s2_seq_q;
   logic [2:0]   s2_hit_way_q;
   logic [1:0]   s2_bank_q;
   logic [7:0]   s2_row_q;
@@ -107,6 +106,7 @@ module vsu_pipeline #(
   logic [23:0]  s2_way_age_q;
   logic [127:0] s2_tags_q;
   logic         s2_read_q;
+  logic [4:0]   s2_chance_q;
   logic         s2_retry_q;
   logic         s2_held_q;
   logic [31:0]  s2_state_q;
@@ -122,7 +122,6 @@ module vsu_pipeline #(
   logic         s3_valid_q;
   logic [1:0]   s3_kind_q;
   logic [20:0]  s3_set_q;
-  logic [3:0]   s3_seq_q;
   logic [1:0]   s3_bank_q;
   logic [7:0]   s3_row_q;
   logic [127:0] s3_tags_q;
@@ -131,7 +130,6 @@ module vsu_pipeline #(
   logic         s4_valid_q;
   logic [1:0]   s4_kind_q;
   logic [20:0]  s4_set_q;
-  logic [3:0]   s4_seq_q;
   logic [1:0]   s4_bank_q;
   logic [7:0]   s4_row_q;
   logic [127:0] s4_tags_q;
@@ -239,9 +237,10 @@ module vsu_pipeline #(
   end
 
   // S1: register the lookup
-  // A configuration packet carries its decision payload in the tag field, which
-  // it does not otherwise use. The bypass flags compare with the lookups that
-  // will sit in S4 when this one resolves its state, one edge ahead of time.
+  // A miss carries the chance bits of ways 6 to 4 in the hit-way field, and a
+  // configuration packet its decision payload in the tag field, which neither
+  // uses otherwise. The bypass flags compare with the lookups that will sit in
+  // S4 when this one resolves its state, one edge ahead of time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid_q <= 1'b0;
@@ -253,7 +252,7 @@ module vsu_pipeline #(
   always_ff @(posedge clk) begin
     s1_kind_q <= {s0_op[1], s0_op[1] ? s0_config_error : s0_op[0]};
     s1_set_q <= s0_set;
-    s1_seq_q <= s0_data[179:176];
+    s1_chance_q <= {s0_data[204], s0_data[179:176]};
     s1_hit_way_q <= s0_data[203:201];
     s1_bank_q <= s0_bank;
     s1_row_q <= s0_row;
@@ -306,7 +305,7 @@ module vsu_pipeline #(
   always_ff @(posedge clk) begin
     s2_kind_q <= s1_kind_q;
     s2_set_q <= s1_set_q;
-    s2_seq_q <= s1_seq_q;
+    s2_chance_q <= s1_chance_q;
     s2_hit_way_q <= s1_hit_way_q;
     s2_bank_q <= s1_bank_q;
     s2_row_q <= s1_row_q;
@@ -354,13 +353,26 @@ module vsu_pipeline #(
   assign s2_way_dirty = s2_way_dirty_q;
   assign s2_way_cxl = s2_way_cxl_q;
   assign s2_age = s2_held ? s2_state[23:0] : s2_way_age_q;
-  assign s2_chance = s2_held ? s2_state[31:24] : 8'd0;
   assign s2_lower = s2_lower_q;
   assign s2_upper = s2_upper_q;
   assign s2_weight = s2_weight_q;
   assign s2_q = s2_queue_q;
   assign s2_chance_enable = s2_chance_enable_q;
   assign s2_match_enable = s2_match_enable_q;
+
+  // S2: take the chance bits from the entry, else from the lookup
+  // A miss always leaves the victim's bit set, so an entry without chance bits
+  // was last written by a hit that was not held, and a miss then takes the bits
+  // of its own lookup. A hit carries none.
+  always_comb begin
+    if (s2_held && (s2_kind_q[0] || s2_state[31:24] != 8'd0)) begin
+      s2_chance = s2_state[31:24];
+    end else if (s2_kind_q[0]) begin
+      s2_chance = 8'd0;
+    end else begin
+      s2_chance = {s2_chance_q[4], s2_hit_way_q, s2_chance_q[3:0]};
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -380,7 +392,6 @@ module vsu_pipeline #(
   always_ff @(posedge clk) begin
     s3_kind_q <= s2_kind_q;
     s3_set_q <= s2_set_q;
-    s3_seq_q <= s2_seq_q;
     s3_bank_q <= s2_bank_q;
     s3_row_q <= s2_row_q;
     s3_tags_q <= s2_tags_q;
@@ -399,7 +410,6 @@ module vsu_pipeline #(
   always_ff @(posedge clk) begin
     s4_kind_q <= s3_kind_q;
     s4_set_q <= s3_set_q;
-    s4_seq_q <= s3_seq_q;
     s4_bank_q <= s3_bank_q;
     s4_row_q <= s3_row_q;
     s4_tags_q <= s3_tags_q;
@@ -417,14 +427,27 @@ module vsu_pipeline #(
   assign alloc_line = {s4_tags_q[16*s4_way +: 16], s4_set_q, 1'(CHANNEL)};
   assign alloc_class = s4_victim_cxl;
 
+  // S4: number the decisions of the channel
+  // Every accepted lookup gets one decision, in order, so this count is also
+  // the number of lookups accepted before it since the core reset.
+  logic [3:0] seq_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_q <= 4'd0;
+    end else if (s4_valid_q) begin
+      seq_q <= seq_q + 4'd1;
+    end
+  end
+
   // S4: assemble the decision word, batch added at S5
   logic [79:0] s4_word;
 
   always_comb begin
     if (s4_kind_q[1]) begin
-      s4_word = {s4_kind_q, s4_seq_q, 2'd0, s4_tags_q[71:0]};
+      s4_word = {s4_kind_q, seq_q, 2'd0, s4_tags_q[71:0]};
     end else begin
-      s4_word = {s4_kind_q, s4_seq_q, s4_held_q, s4_way, s4_victim_valid, s4_victim_dirty, s4_victim_cxl,
+      s4_word = {s4_kind_q, seq_q, s4_held_q, s4_way, s4_victim_valid, s4_victim_dirty, s4_victim_cxl,
                  alloc_valid, 5'd0, s4_age, s4_chance_used, s4_chance, s4_set_q};
     end
   end

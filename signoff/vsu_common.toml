@@ -37,8 +37,3 @@ reason = "each reset is asserted asynchronously and released through its own syn
 what = "constant_output"
 names = ["wb_data[45]", "wb_data[46]", "wb_data[47]", "wb_data[48]", "wb_data[49]", "wb_data[50]", "wb_data[51]", "wb_data[52]", "wb_data[53]", "wb_data[54]", "wb_data[55]", "wb_data[56]", "wb_data[57]", "wb_data[58]", "wb_data[59]", "wb_data[60]", "wb_data[61]", "wb_data[62]", "wb_data[63]"]
 reason = "bits 63:45 of a writeback descriptor are zero by the interface"
-
-[[allow]]
-what = "unread_input"
-names = ["lk0_data[204]", "lk1_data[204]"]
-reason = "the write bit of a lookup does not enter the replacement policy"

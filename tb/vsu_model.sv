@@ -39,10 +39,9 @@ package vsu_model_pkg;
   typedef struct {
     bit [1:0]       op;
     bit             miss_cxl;
-    bit             write;
     bit [2:0]       hit_way;
+    bit [7:0]       chance;
     bit [20:0]      set;
-    bit [3:0]       seq;
     bit [7:0]       valid;
     bit [7:0]       dirty;
     bit [7:0]       cxl;
@@ -79,10 +78,9 @@ package vsu_model_pkg;
     lookup_t lookup;
     lookup.op = word[207:206];
     lookup.miss_cxl = word[205];
-    lookup.write = word[204];
     lookup.hit_way = word[203:201];
+    lookup.chance = {word[204:201], word[179:176]};
     lookup.set = word[200:180];
-    lookup.seq = word[179:176];
     for (int w = 0; w < 8; w++) begin
       lookup.tag[w] = word[22*w +: 16];
       lookup.valid[w] = word[22*w + 16];
@@ -100,10 +98,10 @@ package vsu_model_pkg;
     word = '0;
     word[207:206] = lookup.op;
     word[205] = lookup.miss_cxl;
-    word[204] = lookup.write;
-    word[203:201] = lookup.hit_way;
+    word[204] = lookup.chance[7];
+    word[203:201] = (lookup.op == OP_MISS) ? lookup.chance[6:4] : lookup.hit_way;
     word[200:180] = lookup.set;
-    word[179:176] = lookup.seq;
+    word[179:176] = lookup.chance[3:0];
     for (int w = 0; w < 8; w++) begin
       word[22*w +: 16] = lookup.tag[w];
       word[22*w + 16] = lookup.valid[w];
@@ -716,6 +714,8 @@ package vsu_model_pkg;
     bit        read_status;
     bit        read_refused;
     int        refused_low;
+    bit [3:0]  seq;
+    bit        chance_from_word;
   } accepted_t;
 
   typedef struct {
@@ -785,8 +785,9 @@ package vsu_model_pkg;
     // set state, one table of entries per pseudo-channel
     entry_t entries [2][int];
 
-    // lookups awaiting their decision
+    // lookups awaiting their decision, and the count of lookups accepted since the core reset
     accepted_t pending [2][$];
+    bit [3:0]  seq_count [2];
 
     // decision counters
     int decisions [2];
@@ -927,6 +928,7 @@ package vsu_model_pkg;
       for (int c = 0; c < 2; c++) begin
         entries[c].delete();
         pending[c].delete();
+        seq_count[c] = 4'd0;
       end
       foreach (outstanding[id]) begin
         discarded_total++;
@@ -1057,6 +1059,9 @@ package vsu_model_pkg;
       record.read_status = 1'b0;
       record.read_refused = 1'b0;
       record.refused_low = refused_seen;
+      record.seq = seq_count[channel];
+      record.chance_from_word = 1'b0;
+      seq_count[channel]++;
       return record;
     endfunction
 
@@ -1102,10 +1107,10 @@ package vsu_model_pkg;
             end
           end else if (c == 1) begin
             record[c].fixed_word = 1'b1;
-            record[c].expected_word = {KIND_ERROR, lookup.seq, 66'd0, 8'd1};
+            record[c].expected_word = {KIND_ERROR, record[c].seq, 66'd0, 8'd1};
           end else if (lookup.addr >= 8'h10) begin
             record[c].fixed_word = 1'b1;
-            record[c].expected_word = {KIND_ERROR, lookup.seq, 66'd0, 8'd2};
+            record[c].expected_word = {KIND_ERROR, record[c].seq, 66'd0, 8'd2};
           end else begin
             if (lookup.op == OP_WRITE) begin
               apply_write(clock_edge, lookup.addr, lookup.data);
@@ -1114,7 +1119,7 @@ package vsu_model_pkg;
             record[c].read_status = (lookup.addr == REG_STATUS);
             record[c].read_refused = (lookup.addr == REG_REFUSED);
             record[c].fixed_word = !(record[c].read_status || record[c].read_refused);
-            record[c].expected_word = {KIND_CONFIG, lookup.seq, 2'b00, lookup.addr, record[c].config_value};
+            record[c].expected_word = {KIND_CONFIG, record[c].seq, 2'b00, lookup.addr, record[c].config_value};
           end
           pending[c].push_back(record[c]);
         end
@@ -1186,7 +1191,7 @@ package vsu_model_pkg;
       for (int c = 0; c < 2; c++) begin
         if (!seen[c] && pending[c].size() > 0 && pending[c][0].clock_edge <= clock_edge - LATENCY) begin
           fail($sformatf("channel %0d: no decision at edge %0d for the lookup accepted at edge %0d (seq %0d)",
-                         c, clock_edge, pending[c][0].clock_edge, pending[c][0].lookup.seq));
+                         c, clock_edge, pending[c][0].clock_edge, pending[c][0].seq));
           void'(pending[c].pop_front());
         end
       end
@@ -1248,7 +1253,7 @@ package vsu_model_pkg;
       end
     endfunction
 
-    function void check_lookup_decision(accepted_t record, decision_t seen, bit [79:0] word);
+    function void check_lookup_decision(inout accepted_t record, input decision_t seen, input bit [79:0] word);
       lookup_t lookup;
       int channel;
       int index;
@@ -1262,9 +1267,9 @@ package vsu_model_pkg;
       lookup = record.lookup;
       channel = record.channel;
       index = state_entry(lookup.set);
-      where = $sformatf("channel %0d set %06h seq %0d accepted at edge %0d", channel, lookup.set, lookup.seq, record.clock_edge);
+      where = $sformatf("channel %0d set %06h seq %0d accepted at edge %0d", channel, lookup.set, record.seq, record.clock_edge);
 
-      // use the held entry, or the lookup's ages with no chance bits
+      // use the held entry, or the lookup's ages
       held_expected = 1'b0;
       if (entries[channel].exists(index)) begin
         entry = entries[channel][index];
@@ -1286,9 +1291,18 @@ package vsu_model_pkg;
         held_count++;
       end
       age_in = use_held ? entry.age : lookup.age;
-      chance_in = use_held ? entry.chance : 8'd0;
 
-      if (seen.seq != lookup.seq || seen.set != lookup.set) begin
+      // take a miss's chance bits from the held entry unless it has none, else from the lookup word
+      if (lookup.op == OP_HIT) begin
+        chance_in = use_held ? entry.chance : 8'd0;
+      end else if (use_held && entry.chance != 8'd0) begin
+        chance_in = entry.chance;
+      end else begin
+        chance_in = lookup.chance;
+        record.chance_from_word = 1'b1;
+      end
+
+      if (seen.seq != record.seq || seen.set != lookup.set) begin
         fail($sformatf("%s: decision seq %0d set %06h", where, seen.seq, seen.set));
       end
 
@@ -1297,7 +1311,7 @@ package vsu_model_pkg;
         hits++;
         expected = seen;
         expected.kind = KIND_HIT;
-        expected.seq = lookup.seq;
+        expected.seq = record.seq;
         expected.way = lookup.hit_way;
         expected.victim_valid = 1'b0;
         expected.victim_dirty = 1'b0;

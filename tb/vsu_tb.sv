@@ -218,11 +218,15 @@ module vsu_tb;
     bit [63:0] data;
     bit        scramble;
     bit        ignore_lock;
+    bit        stale;
     int        token;
   } request_t;
 
   // tag store of the tag pipeline, one per pseudo-channel
+  // The chance bits of a set are those of its last victim decision, and a line
+  // that no decision has seen has its chance.
   lines_t   lines [2][bit [20:0]];
+  bit [7:0] chance_bits [2][bit [20:0]];
   int       chance_uses [2][bit [23:0]];
   int       busy [2][bit [20:0]];
 
@@ -232,7 +236,6 @@ module vsu_tb;
   request_t   offer_request [2];
   int         offer_wait [2] = '{0, 0};
   request_t   flight [2][$];
-  bit [3:0]   seq_next [2] = '{4'd0, 4'd0};
   bit         wb_ready_next = 1'b1;
   bit         traffic_stop = 1'b0;
   int         next_token = 1;
@@ -252,6 +255,7 @@ module vsu_tb;
   int         ready_falls = 0;
   bit         ready_seen = 1'b0;
   int         chance_checks = 0;
+  int         stale_chance_uses = 0;
   int         protected_checks = 0;
   int         protected_done = 0;
   int         status_edges [$];
@@ -304,6 +308,7 @@ module vsu_tb;
 
   function automatic void define_lines(int channel, bit [20:0] set, lines_t content);
     lines[channel][set] = content;
+    chance_bits[channel][set] = 8'hFF;
     for (int w = 0; w < 8; w++) begin
       chance_uses[channel][{set, 3'(w)}] = 0;
     end
@@ -363,21 +368,24 @@ module vsu_tb;
   function automatic request_t miss(bit [20:0] set, bit [15:0] tag, bit cxl, bit write);
     request_t request;
     request = '{op: OP_MISS, set: set, hit_way: 3'd0, miss_cxl: cxl, write: write, miss_tag: tag,
-                addr: 8'd0, data: 64'd0, scramble: 1'b0, ignore_lock: 1'b0, token: 0};
+                addr: 8'd0, data: 64'd0, scramble: 1'b0, ignore_lock: 1'b0, stale: 1'b0,
+                token: 0};
     return request;
   endfunction
 
   function automatic request_t hit(bit [20:0] set, int way, bit write);
     request_t request;
     request = '{op: OP_HIT, set: set, hit_way: 3'(way), miss_cxl: 1'b0, write: write, miss_tag: 16'd0,
-                addr: 8'd0, data: 64'd0, scramble: 1'b0, ignore_lock: 1'b0, token: 0};
+                addr: 8'd0, data: 64'd0, scramble: 1'b0, ignore_lock: 1'b0, stale: 1'b0,
+                token: 0};
     return request;
   endfunction
 
   function automatic request_t config_op(bit [1:0] op, bit [7:0] addr, bit [63:0] data);
     request_t request;
     request = '{op: op, set: 21'd0, hit_way: 3'd0, miss_cxl: 1'b0, write: 1'b0, miss_tag: 16'd0,
-                addr: addr, data: data, scramble: 1'b0, ignore_lock: 1'b0, token: 0};
+                addr: addr, data: data, scramble: 1'b0, ignore_lock: 1'b0, stale: 1'b0,
+                token: 0};
     return request;
   endfunction
 
@@ -399,17 +407,24 @@ module vsu_tb;
     bit [207:0] word;
     lookup.op = request.op;
     lookup.miss_cxl = request.miss_cxl;
-    lookup.write = request.write;
     lookup.hit_way = request.hit_way;
     lookup.set = request.set;
-    lookup.seq = seq_next[channel];
-    seq_next[channel]++;
     if (is_lookup(request)) begin
       lines_t content;
       if (!lines[channel].exists(request.set)) begin
         define_lines(channel, request.set, mixed_lines(16'h0100, 64, 30, 40));
       end
       content = lines[channel][request.set];
+      lookup.chance = chance_bits[channel][request.set];
+
+      // mark a miss sent while a victim decision of its set is still in flight
+      request.stale = 1'b0;
+      foreach (flight[channel][i]) begin
+        if (request.op == OP_MISS && flight[channel][i].op == OP_MISS && flight[channel][i].set == request.set) begin
+          request.stale = 1'b1;
+        end
+      end
+
       lookup.valid = content.valid;
       lookup.dirty = content.dirty & content.valid;
       lookup.cxl = content.cxl & content.valid;
@@ -429,8 +444,8 @@ module vsu_tb;
       lookup.age = '0;
       lookup.set = '0;
       lookup.miss_cxl = 1'b0;
-      lookup.write = 1'b0;
       lookup.hit_way = 3'd0;
+      lookup.chance = 8'd0;
       word = stimulus.lookup_word(lookup);
       word[175:72] = random_word();
       word[71:64] = request.addr;
@@ -554,7 +569,11 @@ module vsu_tb;
         chance_checks++;
         if (!chance_uses[channel].exists(key)) chance_uses[channel][key] = 0;
         chance_uses[channel][key]++;
-        if (chance_uses[channel][key] > 1) begin
+        if (chance_uses[channel][key] > 1 && request.stale && record.chance_from_word) begin
+          stale_chance_uses++;
+          $display("[edge %0d] channel %0d set %06h way %0d: line %04h passed over again on chance bits sent before the decision ahead of it",
+                   edge_count, channel, request.set, w, content.tag[w]);
+        end else if (chance_uses[channel][key] > 1) begin
           fail($sformatf("channel %0d set %06h way %0d: line %04h passed over a second time", channel, request.set, w,
                          content.tag[w]));
         end
@@ -572,7 +591,15 @@ module vsu_tb;
     content.tag[decision.way] = request.miss_tag;
     content.age = decision.age;
     lines[channel][request.set] = content;
+    chance_bits[channel][request.set] = decision.chance;
     chance_uses[channel][{request.set, decision.way}] = 0;
+
+    // A decision on stale chance bits can give a line its chance again.
+    if (request.stale && record.chance_from_word) begin
+      for (int w = 0; w < 8; w++) begin
+        if (decision.chance[w]) chance_uses[channel][{request.set, 3'(w)}] = 0;
+      end
+    end
   endfunction
 
   // Clocks
@@ -884,8 +911,8 @@ module vsu_tb;
              model.hits, model.configs, model.error_words);
     $display("checked: %0d descriptors made, %0d drained in %0d batches, %0d discarded by reset",
              model.created_total, model.drained_total, model.chunks_checked, model.discarded_total);
-    $display("checked: %0d held lookups, %0d refused reads seen (%0d since the last reset), refused register %0d, %0d chance uses",
-             model.held_count, model.refused_total, model.refused_seen, refused[31:0], chance_checks);
+    $display("checked: %0d held lookups, %0d refused reads seen (%0d since the last reset), refused register %0d, %0d chance uses (%0d again on stale chance bits)",
+             model.held_count, model.refused_total, model.refused_seen, refused[31:0], chance_checks, stale_chance_uses);
     $display("table model: %0d edges with a branch, at most %0d tables, %0d victims checked against several row-match outcomes",
              model.branch_edges, model.max_states, model.loose_checks);
     $display("table model: %0d victims checked against a range of levels, %0d ready checks, %0d losses of certainty over %0d edges, %0d resynchronizations",
@@ -3003,6 +3030,125 @@ module vsu_tb;
     wait_quiet();
   endtask
 
+  // Chance bits kept by the tag pipeline
+
+  function automatic bit [2:0] decision_age(bit [79:0] word, int way);
+    return word[37 + 3*way +: 3];
+  endfunction
+
+  // Fill way 3 of a set through a CXL miss, dirty it with a hit and age it to LRU with hits on the other ways.
+  // The other lines have had their chance, so the fill's decision carries chance bits 08.
+  task automatic fill_chance_line(bit [20:0] set, string label);
+    lines_t content;
+    bit [79:0] word;
+    int ways [7] = '{0, 1, 2, 4, 5, 6, 7};
+
+    content = class_lines(8'h00, 8'h00);
+    content.valid[3] = 1'b0;
+    define_lines(0, set, content);
+    chance_bits[0][set] = 8'h00;
+    foreach (ways[i]) chance_uses[0][{set, 3'(ways[i])}] = 1;
+
+    // take way 3 with a CXL miss
+    send_wait(0, miss(set, fresh_tag(), 1'b1, 1'b0), word);
+    if (word[79:78] != KIND_VICTIM || word[72:70] != 3'd3 || word[69] || word[28:21] != 8'h08) begin
+      fail($sformatf("%s: miss on set %06h with way 3 empty gave kind %0d way %0d valid %0b chance %02h, expected way 3 and chance 08",
+                     label, set, word[79:78], word[72:70], word[69], word[28:21]));
+    end
+    $display("[edge %0d] %s: miss on set %06h filled way 3 with chance bits %02h", edge_count, label, set,
+             word[28:21]);
+
+    // dirty way 3, then age it to LRU
+    send_wait(0, hit(set, 3, 1'b1), word);
+    foreach (ways[i]) send_wait(0, hit(set, ways[i], 1'b0), word);
+    if (decision_age(word, 3) != 3'd7) begin
+      fail($sformatf("%s: way 3 of set %06h at age %0d after hits on every other way, expected 7", label, set,
+                     decision_age(word, 3)));
+    end
+
+    // make every line dirty and CXL, with way 3 oldest
+    content = lines[0][set];
+    content.dirty = 8'hFF;
+    content.cxl = 8'hFF;
+    lines[0][set] = content;
+    if (chance_bits[0][set] != 8'h08) begin
+      fail($sformatf("%s: tag store holds chance bits %02h for set %06h, expected 08", label, set,
+                     chance_bits[0][set]));
+    end
+  endtask
+
+  // miss on the set and check that way 3 is passed over once
+  task automatic expect_chance_pass(bit [20:0] set, bit expect_held, string label);
+    bit [79:0] word;
+    send_wait(0, miss(set, fresh_tag(), 1'b1, 1'b0), word);
+    $display("[edge %0d] %s: miss on set %06h took way %0d, held %0b, chance used %02h, chance %02h", edge_count,
+             label, set, word[72:70], word[73], word[36:29], word[28:21]);
+    if (word[79:78] != KIND_VICTIM || word[73] != expect_held || word[36:29] != 8'h08 || word[72:70] == 3'd3) begin
+      fail($sformatf("%s: miss on set %06h gave held %0b, way %0d, chance used %02h, expected held %0b, a way other than 3 and chance used 08",
+                     label, set, word[73], word[72:70], word[36:29], expect_held));
+    end
+  endtask
+
+  task automatic test_chance_kept();
+    bit [20:0] set;
+    bit [20:0] other;
+    bit [79:0] word;
+    int start;
+    int hit_tokens [$];
+    int refused_hits;
+    watchdog_edges = 3000;
+    config_write(REG_BOUNDS, 64'h0800);
+
+    // case A: another set of the channel takes the state entry
+    set = 21'h0B5A7;
+    other = set ^ (21'd3 << 12);
+    $display("[edge %0d] case A: set %06h, then set %06h on its state entry", edge_count, set, other);
+    fill_chance_line(set, "case A");
+    define_lines(0, other, class_lines(8'h00, 8'h00));
+    send_wait(0, miss(other, fresh_tag(), 1'b0, 1'b0), word);
+    expect_chance_pass(set, 1'b0, "case A");
+
+    // case B: reads of the set itself refused in both slots
+    set = 21'h1C3D6;
+    $display("[edge %0d] case B: set %06h with lookups into its state bank at every edge", edge_count, set);
+    fill_chance_line(set, "case B");
+    start = edge_count + 4;
+    for (int i = 0; i < 80; i++) begin
+      request_t request;
+      if (i % 5 == 0) begin
+        request = hit(set, 0, 1'b0);
+        request.ignore_lock = 1'b1;
+        request.token = next_token;
+        next_token++;
+        hit_tokens.push_back(request.token);
+      end else begin
+        bit [20:0] row_set;
+        row_set = {set[20:10], 8'(set[9:2] + 8'(i)), 2'b00};
+        row_set[1:0] = 2'(state_bank(row_set) ^ state_bank(set));
+        define_lines(0, row_set, class_lines(8'h00, 8'h00));
+        request = miss(row_set, fresh_tag(), 1'b0, 1'b0);
+      end
+      send_at(0, request, start + i);
+    end
+    wait_quiet();
+    refused_hits = 0;
+    foreach (hit_tokens[i]) begin
+      if (!decision_words.exists(hit_tokens[i])) begin
+        fail($sformatf("case B: hit %0d on set %06h has no decision", i, set));
+      end else if (!decision_words[hit_tokens[i]][73]) begin
+        refused_hits++;
+      end
+    end
+    $display("[edge %0d] case B: %0d of %0d hits on set %06h refused", edge_count, refused_hits, hit_tokens.size(),
+             set);
+    if (refused_hits == 0) begin
+      fail($sformatf("case B: no hit on set %06h was refused, so the case shows nothing", set));
+    end
+    wait_edges(20);
+    expect_chance_pass(set, 1'b1, "case B");
+    wait_quiet();
+  endtask
+
   // Dispatch
 
   initial begin
@@ -3060,6 +3206,7 @@ module vsu_tb;
       "core_reset": test_core_reset();
       "fm_reset": test_fm_reset();
       "epoch": test_epoch();
+      "chance_kept": test_chance_kept();
       "config": test_config();
       "line_order": test_line_order();
       "occupancy": test_occupancy();
