@@ -8,8 +8,14 @@ set eco_notes {}
 
 # Record the start cells, chains and registers, and open the incremental route
 proc begin_eco {revision} {
-    global block start_cells chains registers eco_prefix
+    global block start_cells start_loads chains registers eco_prefix
     set eco_prefix ${revision}_
+
+    # Count every start net's pins, so that repair can tell the nets that gained loads
+    set start_loads {}
+    foreach net [$block getNets] {
+        dict set start_loads [$net getName] [llength [$net getITerms]]
+    }
 
     # Record every start cell's master and place
     set start_cells {}
@@ -561,8 +567,19 @@ proc repair_new_logic {} {
             lappend held $inst
         }
     }
+    # Keep repair to the new nets and to the start nets that gained pins, since on placement estimates it also buffers
+    # routed nets that meet their limits, and a net whose sinks moved to new cells of the same kind keeps its load
+    set kept {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} continue
+        set name [$net getName]
+        if {![dict exists $::start_loads $name] || [llength [$net getITerms]] > [dict get $::start_loads $name]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
     estimate_parasitics -placement
     repair_design
+    foreach net $kept { $net setDoNotTouch 0 }
     foreach inst $held {
         $inst setDoNotTouch 0
         $inst setPlacementStatus PLACED

@@ -203,6 +203,7 @@ for {set bit 0} {$bit < 6} {incr bit} {
 lappend eco_notes "register_and_read_cells [expr {[llength $new_cells] - $cells_before}]"
 
 # Find the logic that takes only the local threshold: its buffers and inverters, and any gate of threshold bits alone.
+# Repair may also use hold buffers and clock inverters there.
 # Each net at its edge carries one threshold signal, named by its function of the bits (t3, ~t3, or a gate of them).
 set signal_of {}
 for {set bit 0} {$bit < 6} {incr bit} {
@@ -227,9 +228,9 @@ while {$grown} {
             if {$inputs eq ""} continue
             set master [[$inst getMaster] getName]
             set first [lindex $inputs 1]
-            if {[string match BUFx* $master]} {
+            if {[regexp {^(BUFx|HB)} $master]} {
                 set signal $first
-            } elseif {[string match INVx* $master]} {
+            } elseif {[regexp {^(INVx|CKINVDCx)} $master]} {
                 set signal [expr {[string index $first 0] eq "~" ? [string range $first 1 end] : "~$first"}]
             } else {
                 set signal "$master\($inputs\)"
@@ -295,8 +296,15 @@ proc signal_name {signal} {
 # a gate of threshold bits
 set cxl_signals {}
 proc complement_of {master} {
-    if {[regsub {^N(AND|OR)} $master {\1} flipped] || [regsub {^(AND|OR)} $master {N\1} flipped]} { return $flipped }
-    error "eco: no complement of $master"
+    if {![regsub {^N(AND|OR)} $master {\1} flipped] && ![regsub {^(AND|OR)} $master {N\1} flipped]} {
+        error "eco: no complement of $master"
+    }
+    # Take the next drive strength down where the library has no complement of the same strength
+    foreach strength {{} x2 x1} {
+        set name [expr {$strength eq "" ? $flipped : [regsub {x[0-9p]+_} $flipped "${strength}_"]}]
+        if {[[ord::get_db] findMaster $name] ne "NULL"} { return $name }
+    }
+    error "eco: no complement of $master in the library"
 }
 
 proc cxl_signal {signal} {

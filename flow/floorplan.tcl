@@ -43,15 +43,18 @@ if {abs($sites * $site_width - $core_width) > 0.001 || abs($rows * $row_height -
     error "floorplan: the core of $core_width x $core_height um is not a whole number of sites and rows"
 }
 
-# Stop on a netlist that no longer fits the frozen core at the starting utilization, taps counted
+# Stop on a netlist that no longer fits the frozen core within half a point of the starting utilization, taps
+# counted, which is the margin that the placement check allows
 set tap [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 set taps [expr {$rows * (2 + int(ceil($core_width / (2.0 * $tap_distance))))}]
 set utilization [expr {($cell_area + $taps * $tap_area) / ($core_width * $core_height - $macro_area)}]
-if {$utilization > $core_utilization} {
-    error [format "floorplan: %.1f um2 of cells (flip-flops at scan area) and %d taps need %.1f%% of the frozen core, over %.0f%%" \
-        $cell_area $taps [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+if {$utilization > $core_utilization + 0.005} {
+    error [format "floorplan: %.1f um2 of cells (flip-flops at scan area) and %d taps need %.2f%% of the frozen core, over %.1f%%" \
+        $cell_area $taps [expr {100 * $utilization}] [expr {100 * $core_utilization + 0.5}]]
 }
+puts [format "floorplan: %.1f um2 of cells (flip-flops at scan area) and %d taps need %.2f%% of the frozen core" \
+    $cell_area $taps [expr {100 * $utilization}]]
 
 # Place the frozen core inside the frozen die
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin

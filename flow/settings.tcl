@@ -1,7 +1,8 @@
 # Flow settings
 
 # Floorplan. The outline froze with the RTL, at 46% starting utilization and 1.6:1 with the long side west, and is
-# now a limit of the specification. A netlist that no longer fits inside it at that utilization stops the floorplan.
+# now a limit of the specification. A netlist that needs more than half a point over that utilization inside it stops
+# the floorplan.
 set core_utilization 0.46
 set core_margin 2.16
 set core_width 115.02
@@ -57,9 +58,10 @@ set max_clock_skew 40
 set max_insertion 250
 set max_port_register_offset 30
 
-# Timing repair after the tree, in ps. Hold at the fast corner read up to 10 ps less on extracted wires than on the
-# global routes, so repair keeps 20 ps in hand.
-set hold_margin 20
+# Timing repair after the tree, in ps. Hold at the fast corner of the lookup ports' registers read up to 13 ps less
+# after the second global route than at the repair, and up to 10 ps less again on extracted wires, so repair keeps
+# 30 ps in hand.
+set hold_margin 30
 
 # Keep 10% of the slew and load limits in hand at global routing for what detailed routing adds to the estimate
 set electrical_margin 10
