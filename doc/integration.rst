@@ -127,6 +127,20 @@ clock arrival at the registers, so the top should balance its own sinks to that
 arrival. Drive each reset asynchronously low. Each is released inside the block
 through its own synchronizer, and either can be asserted alone.
 
+Tag pipeline
+------------
+
+The second chance needs one chance bit per line in the tag array, beside the
+line's age. Write the ``age`` and ``chance`` fields of every victim decision
+(kind 0) with its fill, and send the set's stored chance bits in the lookup
+word of every later miss (bits 204:201 and 179:176). Hits need no tag write,
+because the set-state buffer keeps their promotions, and their lookup words
+carry no chance bits. Keep the eight-cycle set lock, because a miss that
+comes back sooner may read chance bits that miss the decision before it. The
+lookup word has no sequence tag. The ``seq`` of a decision counts the lookups
+accepted on its channel since ``core_rst_n``, so number your requests the
+same way.
+
 Port budgets
 ------------
 

@@ -113,17 +113,17 @@ Lookup word
      - ``miss_cxl``
      - The missing line's home is CXL memory (miss only)
    * - 204
-     - ``write``
-     - The access is a write (not used by the unit)
+     - ``chance[7]``
+     - Stored chance bit of way 7 (miss only)
    * - 203:201
-     - ``hit_way``
-     - Way to promote (hit only)
+     - ``hit_way`` or ``chance[6:4]``
+     - Way to promote (hit), or stored chance bits of ways 6 to 4 (miss)
    * - 200:180
      - ``set``
      - Set index, 21 bits
    * - 179:176
-     - ``seq``
-     - Sequence tag, returned in the decision
+     - ``chance[3:0]``
+     - Stored chance bits of ways 3 to 0 (miss only)
    * - 22w+15 : 22w
      - ``tag[w]``
      - Tag of way w (w = 0 to 7)
@@ -139,6 +139,11 @@ Lookup word
    * - 22w+21 : 22w+19
      - ``age[w]``
      - Stored age of way w, 0 most recent, 7 oldest
+
+The tag pipeline stores the ages and chance bits of every victim decision
+(``age`` and ``chance``) with its fill, and a miss returns the stored chance
+bits of its set. A hit writes no tags, because the set-state buffer keeps its
+promotion, and it carries no chance bits.
 
 A configuration packet uses bits 71:64 as the register address and bits 63:0
 as the write data. Its other way bits are ignored.
@@ -168,7 +173,8 @@ the same under any traffic.
      - 0 victim, 1 hit acknowledged, 2 configuration response, 3 error
    * - 77:74
      - ``seq``
-     - Sequence tag of the lookup
+     - Number of earlier lookups accepted on the channel since ``core_rst_n``
+       was released, modulo 16
    * - 73
      - ``held``
      - The set state came from the set-state buffer
@@ -189,7 +195,7 @@ the same under any traffic.
      - A writeback descriptor was created for the victim
    * - 65:61
      - ``batch``
-     - Batch slot that took the descriptor (valid with ``writeback``)
+     - Batch slot that took the descriptor (zero without ``writeback``)
    * - 60:37
      - ``age``
      - New age of way w at bits 37+3w+2 : 37+3w
@@ -204,7 +210,8 @@ the same under any traffic.
      - Set index of the lookup
 
 A hit (kind 1) returns ``way`` equal to ``hit_way``, the promoted ages, the
-unchanged chance bits and ``held``. Bits 69:61 and 36:29 are zero.
+entry's chance bits when ``held`` (zero otherwise) and ``held``. Bits 69:61
+and 36:29 are zero.
 
 A configuration response (kind 2) carries the register address in bits 71:64
 and the register value in bits 63:0. For a write, the value is the one that
@@ -212,7 +219,8 @@ the register holds after the write (after clamping). Bits 73:72 are zero.
 
 An error (kind 3) carries its code in bits 7:0, with bits 73:8 zero: code 1
 for a configuration packet on lookup channel 1, code 2 for a register address
-of 0x10 or above. An error changes no state.
+of 0x10 or above. A packet on lookup channel 1 gets code 1 whatever its
+address. An error changes no state.
 
 Writeback descriptor
 --------------------
@@ -305,7 +313,7 @@ stored and returned.
    * - 0x0A
      - ``status``
      - see text
-     - 0
+     - 0x8000
      - Read only: bits 6:0 the write-queue level in use, 11:8 ``L`` and 15:12 ``U`` in use
    * - 0x0B
      - ``refused``
@@ -328,8 +336,10 @@ decisions made at edge *a+2* and later. The ``refused`` count read at edge
 sampled at edge
 *a+1*.
 
-Writing ``bounds`` sets the bounds in use. A bound switch by the sampler that
-falls on the same edge is overridden by the write. Reading ``bounds`` returns
+Writing ``bounds`` sets the bounds in use. A write accepted at edge *E+15*,
+whose value applies like the switch from the lookups accepted at edge *E+16*,
+overrides the switch. A write accepted earlier is replaced by the switch, and
+one accepted later replaces it. Reading ``bounds`` returns
 the value last written, and ``status`` returns the bounds in use, which the
 sampler may have changed since.
 
@@ -349,24 +359,35 @@ ways' ages and chance bits. The entry for a set is chosen by
 
 and holds ``set[20:10]`` as its tag. The set is *held* when that entry is
 valid, its tag matches, and its read was not refused. A held set uses the
-entry's ages and chance bits. A set that is not held uses the ages in the
-lookup word and chance bits of zero, so a line can never receive more than one
-second chance. Entries are shared within a pseudo-channel only, so the state
-that a lookup sees is always the one written by the last earlier lookup of its
-own channel that used the same entry. Every hit and every miss writes the
-whole entry with its new ages and chance bits, and makes it valid with its own
-tag.
+entry's ages and chance bits. A set that is not held uses the ages and chance
+bits of its lookup word (a hit, which carries none, uses zero), so a line
+keeps its chance bit whatever happens to the entry. A miss always sets the
+victim's chance bit, so an entry with no chance bit set was last written by a
+hit that was not held, and a miss that finds such an entry takes the chance
+bits of its lookup word. Entries are shared within a pseudo-channel only, so
+the state that a lookup sees is always the one written by the last earlier
+lookup of its own channel that used the same entry. Every hit and every miss
+writes the whole entry with its new ages and chance bits, and makes it valid
+with its own tag.
 
 A lookup accepted one edge after an earlier lookup of its own channel that
 uses the same entry is handled as a set that is not held, because that
-lookup's update is not known yet. The tag pipeline's eight-cycle set lock
-keeps this from happening to one set in normal operation.
+lookup's update is not known yet. It makes no read and is not counted as
+refused. The chance bits of a lookup word miss any decision of the set that
+the tag pipeline has not yet received, so a line can use its chance twice
+when a set that is not held comes back within eight cycles. The tag
+pipeline's eight-cycle set lock keeps both from happening to one set in normal
+operation.
 
-A state read is refused when it loses its bank in both of its read slots
-(edges 1 and 2), to a full write buffer or to an older lookup's retry. The lookup is then handled as a set that is not
-held, ``held`` is 0 in its decision, and the ``refused`` register counts it.
-This happens only when lookups of one channel fall into one bank at almost
-every edge.
+An update enters its bank's write buffer at edge 5 of its lookup, and at each
+edge the buffer writes one update when it holds two, or holds one and no read
+wants the bank. A read loses the bank at an edge when the buffer holds two
+updates before that edge, and at edge 1 also to the retry of the lookup one
+edge ahead in the same bank. A state read is refused when it loses its bank
+at both of its read slots (edges 1 and 2). The lookup is then handled as a set
+that is not held, ``held`` is 0 in its decision, and the ``refused`` register
+counts it. This happens only when lookups of one channel fall into one bank
+at almost every edge.
 
 Candidates and cost
 ~~~~~~~~~~~~~~~~~~~
@@ -455,6 +476,8 @@ far-memory controller receives each row's writebacks together. The table has
 ``NUM_BATCHES`` slots (20 in this design). An open batch holds its row and
 class, its descriptor count, a 32-bit mask of the line offsets that it holds,
 its age in cycles since it opened, and the head of its list of descriptors.
+A batch's age is 0 after the edge that opens it and grows by one at every
+later edge, so a batch opened at edge *o* is due by age at edge *o+A+1*.
 
 Allocation
 ~~~~~~~~~~
@@ -512,8 +535,12 @@ Admission
 ``lk0_ready`` and ``lk1_ready`` are equal. They are high when the unit is out
 of reset and has cleared the set-state buffer, the closed-batch queue has at
 least 18 free entries, and at least three of the four descriptor banks each
-have at least 18 free entries. The lag from the state to ``lkN_ready`` is at
-most two edges. This reserve covers every lookup that can still be in flight
+have at least 18 free entries. ``lkN_ready`` as sampled at edge *e* is
+computed from the closed-batch queue and the descriptor store as they stand
+after edge *e-3*. The bank that a descriptor takes is not visible at the
+ports, so with nothing queued the store alone may lower ``lkN_ready`` and
+start the shortage close from 222 stored descriptors, and does from 459. This
+reserve covers every lookup that can still be in flight
 when ready falls, each of which can take one descriptor and close one batch,
 so no writeback is ever lost.
 
@@ -556,13 +583,14 @@ Where requests meet
      - New bounds apply from edge *E+16*. Lookups accepted before then use
        the old bounds.
    * - Bounds write and sampler switch at one edge
-     - The write wins.
+     - As under Configuration registers.
    * - ``core_rst_n`` alone
      - ``lkN_ready``, ``decN_valid`` and ``wb_valid`` fall at once, before
        any edge. Every lookup in flight, every open and closed batch and every
        queued descriptor is discarded, registers return to their reset values
-       and the set-state buffer is cleared. ``lkN_ready`` rises again about
-       260 cycles after the release. The write-queue level reads 0 until the
+       and the set-state buffer is cleared. ``lkN_ready`` is high after the
+       259th ``core_clk`` edge that follows the release, so the first lookup
+       is taken at the 260th. The write-queue level reads 0 until the
        ``fm_clk`` side's value has been seen twice.
    * - ``fm_rst_n`` alone
      - The level that ``fm_clk`` sends returns to 0 and then climbs back to
@@ -577,9 +605,11 @@ Write-queue level
 ``wq_level`` is registered on ``fm_clk``. A tracked level moves one step per
 ``fm_clk`` cycle toward it and is sent as a Gray code. On ``core_clk`` each
 Gray bit passes a two-flop synchronizer, and the level in use changes only
-when two successive synchronized codes agree. The level in use is therefore
-a few cycles behind ``wq_level``, and while ``wq_level`` moves it changes in
-jumps and skips values (a ramp from 40 to 60 read 40, 46, 54 and 60). In
+when two successive synchronized codes agree. After ``wq_level`` changes by
+*D* steps and stays, the level in use equals it within *D* + 2 ``fm_clk``
+cycles (*D* + 4 after ``fm_rst_n`` is released) and five ``core_clk`` cycles.
+While ``wq_level`` moves, the level in use changes in jumps and skips values
+(a ramp from 40 to 60 read 40, 46, 54 and 60). In
 ``base`` it affects only the cost of dirty ways.
 
 Revisions

@@ -20,7 +20,7 @@ Policy
 The replacement policy follows *HAP: Hybrid-Memory-Aware Partition in Shared
 Last-Level Cache*, sections 3.1 to 3.3: cost-weighted misses, bounds on the
 number of CXL lines in a set that are re-tuned each epoch from sample sets,
-and one second chance for dirty CXL lines. It departs from the paper in three
+and one second chance for dirty CXL lines. It departs from the paper in two
 places, each found when the plan was reviewed:
 
 * The occupancy bounds restrict the candidates for every miss, whatever the
@@ -29,8 +29,11 @@ places, each found when the plan was reviewed:
   back toward it.
 * Recency enters the cost as a term, not as an order, so that the latency
   weight trades a recent local line against an old CXL line.
-* A set whose state is not held gives its lines no second chance, so no line
-  ever gets two.
+
+As in the paper, every line keeps its chance bit with its tag. The tag
+pipeline stores the chance bits of each victim decision with the fill and
+returns them with every miss, so a line keeps its chance until it uses it or
+leaves the cache, whatever becomes of its set's entry in the set-state buffer.
 
 Units
 -----
@@ -120,7 +123,7 @@ Each pseudo-channel owns four banks of 256 entries, so the buffer holds 1,024
 sets of each and 2,048 in all. Giving each pseudo-channel its own banks means
 that a bank receives at most one update per cycle, which a shared crossbar
 could not promise. The bank is an XOR of six 2-bit set-index fields, so that
-power-of-two strides up to 4,096 sets spread over all four banks.
+power-of-two strides up to 1,024 sets spread over all four banks.
 
 A bank is single ported. Every lookup makes one read at S1 and one whole-word
 update at S5. Updates wait in a two-entry write buffer per bank and are
@@ -128,9 +131,11 @@ written in cycles without a read of that bank. A full buffer takes the bank
 ahead of the read, and because at most one update arrives per cycle it always
 has room for the next one, so no update is lost. A read refused at S1 retries
 at S2, and its data enters S3 straight from the bank. A read refused again is
-not made: the lookup is handled as a set that is not held, with the lookup's
-stored ages and no chance bits, and the ``refused`` register counts it. A lost
-read therefore costs recency only, and never grants a second chance.
+not made: the lookup is handled as a set that is not held, with the ages and
+chance bits of its lookup word, and the ``refused`` register counts it. A lost
+read therefore costs recency only. A refused hit writes its entry without
+chance bits, and because a miss always sets its victim's bit, the next miss of
+the set reads such an entry as one whose bits are in its lookup word.
 
 After ``core_rst_n`` every entry is cleared, 256 rows in all banks in
 parallel, and both ``lkN_ready`` stay low until the clear ends.
@@ -266,10 +271,14 @@ registers next to its pins.
 
 Only the write-queue level crosses. The tracked level moves one step per
 ``fm_clk`` cycle, so its Gray code changes one bit at a time, and each bit has
-a two-flop synchronizer. ``set_max_delay`` of 1.0 ns, less than one ``fm_clk``
-period, bounds the Gray bits. A reset of the ``fm_clk`` side changes several
-bits at once, so the ``core_clk`` side takes a new level only when two
-successive synchronized codes agree.
+a two-flop synchronizer. A reset of the ``fm_clk`` side changes several bits
+at once, so the ``core_clk`` side takes a new level only when two successive
+synchronized codes agree. That holds only while every Gray bit reaches the
+first stages within one ``core_clk`` period less their setup and hold windows
+(up to 86 and 55 ps at SS by the library) and the skew of both clock trees.
+``set_max_delay`` bounds the Gray bits to 1.0 ns in the revisions, less than
+one ``fm_clk`` period and 111 ps inside one ``core_clk`` period, and to 700 ps
+in ``vsu1g``, 300 ps inside its period.
 
 Each reset is asserted asynchronously and released through its own
 ``vsu_reset_sync``. Control registers use the synchronized reset
@@ -300,6 +309,9 @@ the area of its scan replacement, and the outline follows from that and the
 (8 x 702.2 and 4 x 361.2). At 20 batch slots the synthesized standard cells
 take 6,392 um2 with every flip-flop at its scan area, which with the tap
 cells gives a core of 115.02 x 184.14 um and a die of 119.34 x 188.46 um.
+The netlist that carries the chance bits in the lookup word takes 6,410 um2,
+or 46.1% of that core. The floorplan stops a netlist that needs more than
+46.5%.
 
 .. code-block:: text
 
@@ -477,7 +489,7 @@ The standard cells are placed afresh, so the grade is a new implementation
 from RTL to GDS and not an ECO of ``eco2``. Synthesis at 1.0 ns gives about 2%
 more cell area than the base's at 1.111 ns, and the netlist, which fills 47%
 of the frozen core at the start, may fill up to 50% there, where the
-revisions keep to 46%. The clock tree is built afresh. The
+revisions start at 46.1% and may reach 46.5%. The clock tree is built afresh. The
 scan chains are stitched afresh into 17 chains, 16 on ``core_clk`` and one of
 21 flip-flops on ``fm_clk``, so their order and lengths differ from those of
 ``eco2``.
@@ -500,8 +512,9 @@ layouts.
        file. It touches no testbench or model file.
    * - ``constraints/vsu1g/func.sdc``
      - The revisions' functional constraints with ``core_clk`` at 1,000 ps
+       and the Gray bits bounded to 700 ps
    * - ``constraints/vsu1g/shift.sdc``
-     - The revisions' shift constraints
+     - The revisions' shift constraints, with the Gray bits bounded to 700 ps
    * - ``flow/vsu1g/settings.tcl``
      - The revisions' flow settings, with a starting utilization of 50%
    * - ``signoff/vsu1g.toml``
