@@ -331,6 +331,37 @@ follows the table.
      - not read
      - not read
 
+   * - second-chance (base)
+     - 5e77ae7
+     - sign-off in parts (timing, electrical, power, routing, constraints, placement) and CI's benches and layout checks
+     - +25.7
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 (router)
+     - 7,690.7
+     - 41,814 synthesized
+   * - second-chance (eco1, eco2)
+     - 5e77ae7
+     - the same parts, and the frozen check: 151 and 300 cells added
+     - +25.6, +25.6
+     - 0
+     - +10.5, +10.4 (FF)
+     - 0
+     - 0 (router)
+     - 7,706.1, 7,747.1
+     - 41,693, 42,193 synthesized
+   * - second-chance (vsu1g)
+     - 5e77ae7
+     - timing and electrical at 1.0 ns; its constraint checks ran past their hour
+     - +43.7
+     - 0
+     - +20.5 (FF)
+     - 0
+     - 0 (router)
+     - 7,661.9
+     - not read
+
 Records
 -------
 
@@ -353,3 +384,4 @@ Records
    mutants
    vsu1g
    release-1.2
+   second-chance
