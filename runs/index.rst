@@ -362,6 +362,17 @@ follows the table.
      - 7,661.9
      - not read
 
+   * - release-1.3-a
+     - b327813
+     - make signoff with the release bars on a fresh clone: base and eco1 SIGNOFF PASS, eco2 SIGNOFF FAIL (equivalence), vsu1g not ended in this round
+     - +25.7, +25.6, +25.6
+     - 0
+     - +10.2, +10.5, +10.4 (FF)
+     - 0
+     - 0
+     - 7,690.7, 7,706.1, 7,747.1
+     - 56,953, 57,104, 57,402 placed
+
 Records
 -------
 

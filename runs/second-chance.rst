@@ -178,6 +178,51 @@ CI's layout lane (``check-flow``, ``equiv-layout``, ``ci-early``,
 ``ci-grade-early``) passed on these layouts, with the floorplan at 46.18%
 of the frozen core in the placement check.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release``
+ran on a fresh clone of commit b327813 from 23:53 UTC (run
+``release-1.3-a``). It rebuilt the final DEF of all four levels byte for
+byte as those of run ``second-chance``, and the record check held the
+revisions' figures to ``runs/signoff.csv`` (20 of 20 items in ``eco2``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: every step of base passed
+   SIGNOFF PASS vsu-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: every step of eco1 passed
+   SIGNOFF FAIL vsu-eco2 (not signed off): 27 passed; failed: gatesim, equiv, rtl; not applicable: antenna, rebuilt, levels, faults
+   signoff: eco2 failed: equiv sign-off
+
+``eco2`` failed on one register:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 390 s
+           fail registers: 1 of 7756 registers' next states differ from the synthesised netlist: u_pipeline0.s1_tags_q[3]
+   FAIL  gatesim      23 of 24 items passed, 6692 s
+           fail final/test=thresholds: fails from seed1, seed2, seed3, ones
+   ERROR [edge 4650] channel 0: configuration answer 88080000000000000001, expected 88080000000000000009 (op 2 address 08 data 0000000000000009)
+
+The ``eco2`` stage makes 0x08 an alias of the local threshold's 0x05 by
+widening the one decode of 0x05 that it finds in the threshold's D logic.
+On the repaired base the answer's bit 3 still reads 0 at 0x08, so the read
+data of that bit evidently takes 0x05 from logic that the stage does not
+reach. The path was not traced in this round, and the project's own
+equivalence check of ``eco2`` fails the same way. The RTL of ``eco2`` is
+right: its bench passes, with coverage and mutants at 100%.
+
+The grade's sign-off had not ended when this round closed, so its verdict
+and its figures from this run are not recorded.
+
+Figures of ``release-1.3-a`` that the table above does not give: hold at SS
++28.0, +28.0 and +27.5 ps, shift setup at SS +843 ps, placed cells 56,953,
+57,104 and 57,402, SLVT 8.0%, 8.2% and 9.5%, static drop 0.84%, clock skew
+20.8 ps and insertion 226.8 to 227.0 ps at SS (own check), and every port
+register within 5.4 ps of the mean arrival.
+
 Not run or not checked
 ----------------------
 
