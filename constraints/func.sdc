@@ -74,9 +74,12 @@ set_output_delay {*}$fm -min 0 [get_ports {scan_out[16]}]
 set gray_launch [get_pins -hierarchical *level_gray_q*/CLK]
 set gray_capture [get_pins -hierarchical *u_sync_gray*stage1_q*/D]
 
-# Bound the Gray-coded bits below one fm_clk period instead of timing them between unrelated clocks, so that the bits
-# arriving in one sample differ by at most one step
-set_max_delay 1000 -ignore_clock_latency -from $gray_launch -to $gray_capture
+# Bound the Gray-coded bits to 800 ps instead of timing them between unrelated clocks. A reset of the fm_clk side
+# changes several bits at once, and two successive core_clk samples can agree on a code outside the old and new levels
+# unless every bit arrives within one 1,111 ps period less the first stages' setup and hold windows (up to 86 and 55 ps
+# at SS by the library) and the skew of both clock trees (at most 40 ps each by the flow's target), that is within
+# 890 ps. 800 ps leaves 90 ps beyond those, and stays below one fm_clk period for single steps.
+set_max_delay 800 -ignore_clock_latency -from $gray_launch -to $gray_capture
 
 # Skip hold on the Gray bits, because the first synchronizer stage samples them asynchronously
 set_false_path -hold -from $gray_launch -to $gray_capture

@@ -57,9 +57,11 @@ set_output_delay {*}$fm -min 0 [get_ports {scan_out[16]}]
 set gray_launch [get_pins -hierarchical *level_gray_q*/CLK]
 set gray_capture [get_pins -hierarchical *u_sync_gray*stage1_q*/D]
 
-# Bound the Gray-coded bits below one functional fm_clk period, as in functional mode, because the clocks stay
-# unrelated while the chains shift
-set_max_delay 1000 -ignore_clock_latency -from $gray_launch -to $gray_capture
+# Bound the Gray-coded bits to 800 ps, as in functional mode, because the clocks stay unrelated while the chains
+# shift. The bound keeps every bit within one functional core_clk period of 1,111 ps less the first stages' setup and
+# hold windows (up to 86 and 55 ps at SS by the library) and the skew of both clock trees (at most 40 ps each), which
+# two agreeing samples need after a reset of the fm_clk side.
+set_max_delay 800 -ignore_clock_latency -from $gray_launch -to $gray_capture
 
 # Skip hold on the Gray bits, because the first synchronizer stage samples them asynchronously
 set_false_path -hold -from $gray_launch -to $gray_capture

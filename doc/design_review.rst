@@ -88,8 +88,11 @@ covers it. Test runs are the ``+test=`` runs of the top-level testbench.
      - A reset of the ``fm_clk`` side changes several Gray bits at once, and
        a mixed sample decodes as a level that never existed.
      - Minor
-     - The level changes only when two successive synchronized codes agree.
-     - ``fm_reset``
+     - The level changes only when two successive synchronized codes agree,
+       and the Gray bits are bounded within one ``core_clk`` period less the
+       first stages' setup and hold windows and the skew of both trees.
+     - ``fm_reset``; the flow check's ``gray_bound`` in each mode (faults
+       ``late_gray_bound`` and ``late_gray_bound_in_grade``)
    * - S1
      - With the queue nearly full from reserved closes, age-limit closes of
        open batches take entries that lookups in flight need.

@@ -276,9 +276,14 @@ at once, so the ``core_clk`` side takes a new level only when two successive
 synchronized codes agree. That holds only while every Gray bit reaches the
 first stages within one ``core_clk`` period less their setup and hold windows
 (up to 86 and 55 ps at SS by the library) and the skew of both clock trees.
-``set_max_delay`` bounds the Gray bits to 1.0 ns in the revisions, less than
-one ``fm_clk`` period and 111 ps inside one ``core_clk`` period, and to 700 ps
-in ``vsu1g``, 300 ps inside its period.
+With both trees at their skew target of 40 ps, that leaves 890 ps in the
+revisions' period of 1,111 ps and 779 ps in the grade's 1,000 ps.
+``set_max_delay`` bounds the Gray bits to 800 ps in the revisions, 90 ps
+inside that, and to 700 ps in ``vsu1g``, 79 ps inside, in both modes of each
+level and below one ``fm_clk`` period. The flow check derives each level's
+limit from its functional ``core_clk`` period and fails on a larger bound,
+and the clock check holds the routed ``fm_clk`` tree to the same skew target
+as ``core_clk``.
 
 Each reset is asserted asynchronously and released through its own
 ``vsu_reset_sync``. Control registers use the synchronized reset

@@ -85,6 +85,13 @@ foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] 
 foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] { dict set port_registers [get_full_name $cell] 1 }
 foreach clock {core_clk fm_clk} {
     set times [expr {$clock eq "core_clk" ? $sinks : [arrivals $clock]}]
+    if {$clock eq "fm_clk"} {
+        # The constraints' bound on the Gray bits allows for the skew of both trees up to the target
+        set late [lmap {name pair} $times { lindex $pair 1 }]
+        set fm_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+        report skew/fm_clk [expr {$fm_skew <= $max_clock_skew}] [format "%.1f ps over %d sinks, at most %.0f" \
+            $fm_skew [dict size $times] $max_clock_skew]
+    }
     set middle {}
     dict for {name pair} $times {
         if {[lindex $pair 2]} continue

@@ -49,6 +49,14 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     } $command]
 }
 
+# Record the arguments of every path delay bound that the constraints set
+set ::max_delays {}
+rename ::set_max_delay ::unchecked_set_max_delay
+proc ::set_max_delay {args} {
+    lappend ::max_delays $args
+    return [::unchecked_set_max_delay {*}$args]
+}
+
 # Read the mode's constraints, then look for unconstrained endpoints and unclocked registers
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 set ::unmatched {}
@@ -91,6 +99,59 @@ foreach name $endpoints {
 puts "INFO endpoints/$mode: $open open input pins, such as SI before the stitch"
 report endpoints/$mode [expr {[llength $unconstrained] == 0 && [dict get $counts clocks] == 0 && [llength $unread] == 0}] \
     "[llength $unconstrained] unconstrained endpoints [lrange $unconstrained 0 2], [dict get $counts clocks] register clock pins without a clock[expr {[llength $unread] ? ", unread: [lindex $unread 0]" : ""}]"
+
+# Check the bound on the Gray bits of the write-queue level. Two successive core_clk samples that agree must hold codes
+# between the old and the new level, also after a reset of the fm_clk side changes several bits at once. That needs
+# every bit to reach the first synchronizer stages within one core_clk period less their setup and hold windows and
+# the skew of both clock trees, each at most the flow's skew target.
+set captures {}
+foreach inst [$block getInsts] {
+    if {[string match *u_sync_gray*stage1_q* [plain [$inst getName]]]} { lappend captures "[plain [$inst getName]]/D" }
+}
+# The window is the first stage's setup and hold, up to 86.0 and 55.4 ps for SDFHx1_ASAP7_75t_R at SS by the library.
+# The period is the level's functional one, from the functional constraints beside the mode's, in every mode.
+set sync_window 141.4
+set functional [file join [file dirname $::env(CHECK_SDC)] func.sdc]
+set stream [open $functional]
+set periods [regexp -all -inline -line {^\s*create_clock\s+-name\s+core_clk\s+-period\s+([0-9.]+)\s} [read $stream]]
+close $stream
+if {[llength $periods] != 2} { error "check flow: $functional gives no single core_clk period" }
+set period [lindex $periods 1]
+set allowed [expr {$period - $sync_window - 2 * $max_clock_skew}]
+set bounds {}
+set faults {}
+foreach call $::max_delays {
+    set value ""
+    set targets {}
+    set latency 0
+    for {set index 0} {$index < [llength $call]} {incr index} {
+        set word [lindex $call $index]
+        if {$word eq "-to"} {
+            foreach object [lindex $call [incr index]] { lappend targets [plain [get_full_name $object]] }
+        } elseif {$word in {-from -through}} {
+            incr index
+        } elseif {$word eq "-ignore_clock_latency"} {
+            set latency 1
+        } elseif {![string match -* $word]} {
+            set value $word
+        }
+    }
+    foreach pin $captures {
+        if {[lsearch -exact $targets $pin] < 0} continue
+        if {!$latency} { lappend faults "$pin bounded with clock latency" }
+        if {![dict exists $bounds $pin] || $value > [dict get $bounds $pin]} { dict set bounds $pin $value }
+    }
+}
+foreach pin $captures {
+    if {![dict exists $bounds $pin]} { lappend faults "$pin unbounded" } elseif {[dict get $bounds $pin] > $allowed} {
+        lappend faults "$pin at [dict get $bounds $pin]"
+    }
+}
+set largest [expr {[dict size $bounds] ? [tcl::mathfunc::max {*}[dict values $bounds]] : "none"}]
+report gray_bound/$mode [expr {[llength $captures] > 0 && [llength $faults] == 0}] [format \
+    "%d Gray bits bounded to %s ps, at most %.1f (functional core_clk %.0f less window %.1f and skew 2 x %.0f)%s" \
+    [llength $captures] $largest $allowed $period $sync_window $max_clock_skew \
+    [expr {[llength $faults] ? ", [llength $faults] faults [lrange $faults 0 2]" : ""}]]
 
 # Check that the macros are fixed, inside the core, on the manufacturing grid, legally oriented and apart
 set grid [$tech getManufacturingGrid]

@@ -115,6 +115,13 @@ says = "FAIL unmatched/shift: 1 queries match nothing"
 needs = ["build/flow/*.odb", "build/flow/*.def", "build/flow/*.spef", "build/flow/*.tsv", "build/flow/final/*", "build/flow/synth/*", "build/flow/handoff/*"]
 
 [[fault]]
+name = "late_gray_bound"
+patch = "tests/cases/faults/late_gray_bound.patch"
+command = "make check-flow"
+says = "FAIL gray_bound/func: 7 Gray bits bounded to 1000 ps, at most 889.6"
+needs = ["build/flow/*.odb", "build/flow/*.def", "build/flow/*.spef", "build/flow/*.tsv", "build/flow/final/*", "build/flow/synth/*", "build/flow/handoff/*"]
+
+[[fault]]
 name = "unconstrained_outputs"
 patch = "tests/cases/faults/unconstrained_outputs.patch"
 command = "make check-flow"

@@ -74,6 +74,14 @@ command = "make check-flow-vsu1g"
 says = "FAIL endpoints/shift: 80 unconstrained endpoints"
 needs = ["build/vsu1g/flow/global_place.odb"]
 
+# The grade's Gray-bit bound is held to its own core_clk period by the flow check
+[[fault]]
+name = "late_gray_bound_in_grade"
+patch = "tests/cases/faults/vsu1g_late_gray_bound.patch"
+command = "make check-flow-vsu1g"
+says = "FAIL gray_bound/func: 7 Gray bits bounded to 800 ps, at most 778.6"
+needs = ["build/vsu1g/flow/global_place.odb"]
+
 # The grade's pins stand in the released order
 [[fault]]
 name = "swapped_west_pins_in_grade"

@@ -77,8 +77,9 @@ set gray_capture [get_pins -hierarchical *u_sync_gray*stage1_q*/D]
 
 # Bound the Gray-coded bits to 700 ps instead of timing them between unrelated clocks. A reset of the fm_clk side
 # changes several bits at once, and two successive core_clk samples can agree on a code outside the old and new levels
-# unless every bit arrives within one 1,000 ps period less the first stages' setup and hold windows and the skew of
-# both clock trees. 700 ps leaves 300 ps for those, and stays below one fm_clk period for single steps.
+# unless every bit arrives within one 1,000 ps period less the first stages' setup and hold windows (up to 86 and 55 ps
+# at SS by the library) and the skew of both clock trees (at most 40 ps each by the flow's target), that is within
+# 779 ps. 700 ps leaves 79 ps beyond those, and stays below one fm_clk period for single steps.
 set_max_delay 700 -ignore_clock_latency -from $gray_launch -to $gray_capture
 
 # Skip hold on the Gray bits, because the first synchronizer stage samples them asynchronously

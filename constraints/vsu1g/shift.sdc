@@ -58,8 +58,9 @@ set gray_launch [get_pins -hierarchical *level_gray_q*/CLK]
 set gray_capture [get_pins -hierarchical *u_sync_gray*stage1_q*/D]
 
 # Bound the Gray-coded bits to 700 ps, as in functional mode, because the clocks stay unrelated while the chains
-# shift. The bound keeps every bit within one functional core_clk period less the first stages' setup and hold windows
-# and the skew of both clock trees, which two agreeing samples need after a reset of the fm_clk side.
+# shift. The bound keeps every bit within one functional core_clk period of 1,000 ps less the first stages' setup and
+# hold windows (up to 86 and 55 ps at SS by the library) and the skew of both clock trees (at most 40 ps each), which
+# two agreeing samples need after a reset of the fm_clk side.
 set_max_delay 700 -ignore_clock_latency -from $gray_launch -to $gray_capture
 
 # Skip hold on the Gray bits, because the first synchronizer stage samples them asynchronously
