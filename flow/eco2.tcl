@@ -188,9 +188,11 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 
 # Return the CXL threshold at 0x09, ORed in at the D pin of the lookup's tag register that takes the read data,
-# because that address reads 0 in the base
+# because that address reads 0 in the base. A write at 0x08 or 0x09 answers with the written value from the same
+# gates: the base's answer to a write at 0x05 holds terms that other address bits gate, such as bit 3 behind address
+# bit 3 at 0, so the widened decode alone leaves some bits of that answer at 0 at 0x08.
 set cxl_read [gate AND5x1_ASAP7_75t_R cxl_read [list A $config_op B $low_page C $address(3) D $address_n(2) E $address_n(1)]]
-set read_written [gate AND3x1_ASAP7_75t_R read_written [list A $cxl_read B $address(0) C $write]]
+set read_written [gate AND2x2_ASAP7_75t_R read_written [list A $cxl_read B $write]]
 set read_stored [gate AND3x1_ASAP7_75t_R read_stored [list A $cxl_read B $address(0) C $read]]
 for {set bit 0} {$bit < 6} {incr bit} {
     set tag [register u_pipeline0.s1_tags_q\[$bit\]]
@@ -201,6 +203,36 @@ for {set bit 0} {$bit < 6} {incr bit} {
         B2 $cxl_value($bit) C $old_d Y $tag_d]
 }
 lappend eco_notes "register_and_read_cells [expr {[llength $new_cells] - $cells_before}]"
+
+# Check that each bit of the read data answers a configuration access at 0x08 as at 0x05, for both ops, from random
+# values of every other source of its logic
+expr {srand(8)}
+set operation [qn u_lookup_port0.data_q 206]
+set kind [qn u_lookup_port0.data_q 207]
+set differing {}
+for {set bit 0} {$bit < 6} {incr bit} {
+    set tag_d [[[register u_pipeline0.s1_tags_q\[$bit\]] findITerm D] getNet]
+    set sources [logic_sources $tag_d]
+    foreach net [list $operation $kind {*}$address_nets] {
+        if {[lsearch -exact $sources $net] < 0} { error "eco: read data bit $bit does not depend on [$net getName]" }
+    }
+    for {set trial 0} {$trial < 64} {incr trial} {
+        set values {}
+        foreach source $sources { dict set values $source [expr {int(rand() * 2)}] }
+        dict set values $kind 0
+        foreach op_value {0 1} {
+            dict set values $operation $op_value
+            set answers {}
+            foreach value {5 8} {
+                for {set a 0} {$a < 8} {incr a} { dict set values $address_n($a) [expr {!(($value >> $a) & 1)}] }
+                lappend answers [net_value $tag_d $values]
+            }
+            if {[lindex $answers 0] != [lindex $answers 1]} { dict set differing "bit $bit, op $op_value" 1 }
+        }
+    }
+}
+if {[dict size $differing]} { error "eco: read data differs between 0x05 and 0x08 at [join [dict keys $differing] {; }]" }
+puts "eco: read data bits 5:0 answer 0x08 as 0x05 in 768 random cases"
 
 # Find the logic that takes only the local threshold: its buffers and inverters, and any gate of threshold bits alone.
 # Repair may also use hold buffers and clock inverters there.
@@ -371,43 +403,64 @@ proc upsize_in_place {inst sizes} {
     return 0
 }
 
-# Slack that a start cell's output had in the start layout, on its routed parasitics
-proc start_slack {inst pin} {
-    return [get_property [get_pins -quiet "[$inst getName]/$pin"] slack_max]
+# Swap a start cell to its SLVT flavor, which has the same footprint, so that it drives the selectors' select pins
+# with a sharper edge where its row has no room for a larger size. Fewer of those nets then need a repair buffer.
+set slvt_swapped {}
+proc to_slvt {inst} {
+    global slvt_swapped
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[RL]$} $master _ASAP7_75t_SL faster]} return
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    touch_net_pins $inst
+    lappend slvt_swapped $inst
 }
 
-# Take the class of a slot from bit 33 of its key. The flip-flop's output carries the complement and an inverter that
-# already hangs on it carries the class itself, each upsized in place where there is room. A driver that can take
-# neither a larger size nor the selectors' load within its slack gets a new inverter instead, because the key paths
-# through it are not among the cells that the speed-up may swap.
-set class_margin 90
-proc class_pair {slot} {
-    global class_margin
+# Take the class of a slot from bit 33 of its key. The flip-flop's output carries the complement, and the buffers and
+# inverters that hang on it carry one or the other across the slot. Each selector takes either polarity from the
+# nearest of these nets, so that the selectors' load is shared among their drivers. Nets deeper in that tree are left
+# out, since their late edges put the selectors on the slot's critical paths. The flip-flop and its
+# first inverter are upsized in place where there is room, and swapped to SLVT.
+proc class_nets {slot} {
     set flop [register u_writeback.g_slot\[$slot\].key_r\[33\]]
+    upsize_in_place $flop {4 3 2}
+    to_slvt $flop
     set qn [output_net $flop]
-    set flop_strong [expr {[upsize_in_place $flop {4 3 2}] || [start_slack $flop QN] >= $class_margin}]
-    set best ""
+    set class_n [list $qn]
+    set class {}
     foreach iterm [$qn getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![string match INVx* [[$inst getMaster] getName]]} continue
-        set slack [start_slack $inst Y]
-        if {$best eq "" || $slack > $best_slack} {
-            set best $inst
-            set best_slack $slack
+        if {[$iterm isOutputSignal] || ![dict exists $::start_cells [$inst getName]]} continue
+        if {[string match hold* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUFx|HB)} $master]} {
+            lappend class_n [output_of $inst]
+        } elseif {[regexp {^INVx} $master]} {
+            upsize_in_place $inst {4 3}
+            to_slvt $inst
+            lappend class [output_of $inst]
         }
     }
-    if {$best ne ""} {
-        upsize_in_place $best {4 3}
-        regexp {x(\d+)_} [[$best getMaster] getName] -> drive
-        if {$drive < 3 && $best_slack < $class_margin} { set best "" }
+    if {![llength $class]} { lappend class [gate INVx3_ASAP7_75t_SL class_$slot [list A $qn]] }
+    return [list $class $class_n $flop]
+}
+
+# The net of a list that has a pin nearest to a cell. A cell not yet placed counts as standing at the anchor.
+proc nearest_net {inst nets anchor} {
+    lassign [centre $inst] x y
+    set best ""
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set peer [$iterm getInst]
+            if {$peer eq $inst} continue
+            lassign [centre [expr {[$peer isPlaced] ? $peer : $anchor}]] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
     }
-    if {$best eq ""} {
-        set class [gate INVx3_ASAP7_75t_SL class_$slot [list A $qn]]
-    } else {
-        set class [output_of $best]
-    }
-    if {$flop_strong} { return [list $class $qn] }
-    return [list $class [gate INVx3_ASAP7_75t_SL class_n_$slot [list A $class]]]
+    return $best
 }
 
 # Place a selector at the centre of the slot pins that it drives. At the centre of all its pins it stood between the
@@ -429,22 +482,25 @@ proc place_at_loads {inst} {
 }
 
 # Give every slot its class's value of each threshold signal that it uses
-set class_nets {}
+set class_trees {}
 set cells_before [llength $new_cells]
 dict for {pair sinks} $loads {
     lassign $pair slot signal
-    if {![dict exists $class_nets $slot]} { dict set class_nets $slot [class_pair $slot] }
-    lassign [dict get $class_nets $slot] class class_n
+    if {![dict exists $class_trees $slot]} { dict set class_trees $slot [class_nets $slot] }
+    lassign [dict get $class_trees $slot] class_list class_n_list flop
     set local [[lindex $sinks 0] getNet]
     set name threshold_${slot}_[signal_name $signal]
     set selected [new_net $name]
     foreach iterm $sinks { connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $selected }
     set master [expr {[llength $sinks] > 3 ? "AO22x2_ASAP7_75t_SL" : "AO22x1_ASAP7_75t_SL"}]
-    set selector [add_cell $master $name [list A1 $class A2 [cxl_signal $signal] B1 $class_n B2 $local Y $selected]]
+    set selector [add_cell $master $name [list A2 [cxl_signal $signal] B2 $local Y $selected]]
     place_at_loads $selector
+    connect_pin $selector A1 [nearest_net $selector $class_list $flop]
+    connect_pin $selector B1 [nearest_net $selector $class_n_list $flop]
 }
 lappend eco_notes "slot_cells [expr {[llength $new_cells] - $cells_before}]" "cells_upsized_in_place [llength $upsized]"
 foreach inst $upsized { lappend eco_notes "  upsized: [plain_name $inst] [[$inst getMaster] getName]" }
+lappend eco_notes "class_drivers_to_slvt [llength $slvt_swapped]"
 
 # Take out the buffers of the local threshold that no longer drive anything
 set removed [remove_dead_cells [dict keys $signal_of]]
