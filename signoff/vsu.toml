@@ -117,7 +117,7 @@ needs = ["build/flow/*.odb", "build/flow/*.def", "build/flow/*.spef", "build/flo
 [[fault]]
 name = "late_gray_bound"
 patch = "tests/cases/faults/late_gray_bound.patch"
-command = "make check-flow"
+command = "make check-flow -o build/flow/global_place.odb"
 says = "FAIL gray_bound/func: 7 Gray bits bounded to 1000 ps, at most 889.6"
 needs = ["build/flow/*.odb", "build/flow/*.def", "build/flow/*.spef", "build/flow/*.tsv", "build/flow/final/*", "build/flow/synth/*", "build/flow/handoff/*"]
 
