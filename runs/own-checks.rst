@@ -266,6 +266,48 @@ entries were first run they listed no ``needs``. The build held 8.2 GB, and each
 without them. Whether a larger build keeps them in the copies was not
 tried.
 
+Gray-bit bound
+--------------
+
+The flow check's item ``gray_bound`` records every ``set_max_delay`` of the
+mode's constraints and holds the bound on each first synchronizer stage of
+the write-queue level's Gray bits to the level's functional ``core_clk``
+period less the stage's setup and hold windows (141.4 ps) and twice the
+skew target (40 ps). It was run by hand on the global placement of run
+``second-chance`` and of this round's base and grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Constraints
+     - Line printed
+   * - the revisions' former ``func.sdc`` and ``shift.sdc`` (1,000 ps)
+     - ``FAIL gray_bound/func: 7 Gray bits bounded to 1000 ps, at most 889.6
+       (functional core_clk 1111 less window 141.4 and skew 2 x 40), 7
+       faults ...``, and the same in ``shift``
+   * - the revisions' constraints at 800 ps
+     - ``PASS gray_bound/func: 7 Gray bits bounded to 800 ps, at most
+       889.6 ...``, and the same in ``shift``
+   * - the grade's constraints at 700 ps
+     - ``PASS gray_bound/func: 7 Gray bits bounded to 700 ps, at most
+       778.6 ...``, and the same in ``shift``
+
+Two faults plant a wide bound: ``late_gray_bound``
+(``late_gray_bound.patch``, 1,000 ps in the revisions' ``func.sdc``, in
+``signoff/vsu.toml``) and ``late_gray_bound_in_grade``
+(``vsu1g_late_gray_bound.patch``, 800 ps in the grade's ``func.sdc``, in
+``signoff/vsu1g.toml``). Each was run by hand with its patch applied to the
+checkout and printed the ``FAIL gray_bound/func`` line that its entry
+names.
+
+The clock check now also holds the routed ``fm_clk`` tree to the skew
+target (``skew/fm_clk``), since the bound allows for the skew of both
+trees. The fault ``late_fm_port_register``, whose 60 ps net delay moves one
+``fm_clk`` sink, also fails it: on this round's base, by hand, ``FAIL
+skew/fm_clk: 62.6 ps over 23 sinks, at most 40`` beside the
+``port_registers/fm_clk`` line that its entry names.
+
 The grade's own inputs
 ----------------------
 
