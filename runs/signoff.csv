@@ -62,10 +62,10 @@ vsu1g,die_area_um2,22490.8
 vsu1g,excepted_endpoints,44
 vsu1g,exceptions,10
 vsu1g,hold_slack_ns,0.02045
-vsu1g,max_delays_ns,1
+vsu1g,max_delays_ns,1.7
 vsu1g,period_ns,1
-vsu1g,power_mw,87.0629
+vsu1g,power_mw,87.0307
 vsu1g,setup_slack_ns,0.043677
-vsu1g,synth_cells,43244
-vsu1g,timed_endpoints,32822
-vsu1g,wire_length_um,383252
+vsu1g,synth_cells,43092
+vsu1g,timed_endpoints,32814
+vsu1g,wire_length_um,385574
