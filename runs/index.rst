@@ -373,6 +373,47 @@ follows the table.
      - 7,690.7, 7,706.1, 7,747.1
      - 56,953, 57,104, 57,402 placed
 
+   * - release-1.3 (base, eco1, eco2)
+     - 8b92030
+     - layouts with the 800 ps Gray bound and the mended eco2 stage; sign-off in parts with --record (timing, electrical, power, routing, constraints, placement, bench, frozen, goals): 151 and 297 cells added
+     - +22.6, +22.6, +6.1
+     - 0
+     - +5.0, +4.5, +5.1 (FF)
+     - 0
+     - 0 (router)
+     - 7,683.0, 7,698.4, 7,739.0
+     - 57,107, 57,258, 57,553 placed
+   * - ci-14
+     - b145866
+     - .ci/run on a fresh clone with an empty HOME, beside the grade's sign-off and three record runs: all ten steps passed in 2,025 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - release-1.3-g
+     - b33731a
+     - make signoff-vsu1g on a fresh clone: SIGNOFF FAIL (record: max_delays_ns 1.7 against the recorded 1), open on the listed watermark rows; every own check passed
+     - +43.7
+     - 0
+     - +20.5 (FF)
+     - 0
+     - 0
+     - 7,661.9
+     - 56,919 placed
+   * - release-1.3-b
+     - ca796e1
+     - make -j 3 signoff-base signoff-eco1 signoff-eco2 with the release bars on a fresh clone: SIGNOFF PASS in all three, every own check passed
+     - +22.6, +22.6, +6.1
+     - 0
+     - +5.0, +4.5, +5.1 (FF)
+     - 0
+     - 0
+     - 7,683.0, 7,698.4, 7,739.0
+     - 57,107, 57,258, 57,553 placed
+
 Records
 -------
 
@@ -396,3 +437,4 @@ Records
    vsu1g
    release-1.2
    second-chance
+   release-1.3
