@@ -236,4 +236,5 @@ Not run or not checked
   equivalence checks.
 * The hold margin of 30 ps again made repair insert 9,672 hold buffers in
   the base. A repair kept to the lookup ports' registers was not made, as
-  the issue of this round allowed no other work.
+  this round changed nothing but the second-chance repair, the Gray bound
+  and the ``eco2`` stage.
